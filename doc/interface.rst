@@ -1,0 +1,333 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, stream formats, register ring and resets
+.. ============================================================================
+
+===============================
+Ionian-TAE interface
+===============================
+
+1 Top ports
+===========
+
+The ports of ``tae_top`` are listed below. Every stream follows AXI4-Stream
+rules: a beat transfers on a rising edge of ``clk`` at which ``tvalid`` and
+``tready`` are both 1, and a source holds a beat unchanged until it
+transfers.
+
+==================  =====  =====  ===========  =======================================
+Port                Dir    Bits   Clock        Function
+==================  =====  =====  ===========  =======================================
+``clk``             in     1                   core clock, 937.5 MHz
+``rst_n``           in     1      async        core reset, active low
+``s_load_tdata``    in     512    ``clk``      query, key, value, gate and header data
+``s_load_tuser``    in     4      ``clk``      beat kind [2:0], head pair [3]
+``s_load_tlast``    in     1      ``clk``      last beat of a row
+``s_load_tvalid``   in     1      ``clk``
+``s_load_tready``   out    1      ``clk``
+``s_bias_tdata``    in     128    ``clk``      bias bytes and header
+``s_bias_tuser``    in     1      ``clk``      1 on the header beat
+``s_bias_tlast``    in     1      ``clk``      last beat of a row
+``s_bias_tvalid``   in     1      ``clk``
+``s_bias_tready``   out    1      ``clk``
+``m_res_tdata``     out    128    ``clk``      results
+``m_res_tuser``     out    3      ``clk``      head [1:0], statistics beat [2]
+``m_res_tlast``     out    1      ``clk``      last beat of a head's result
+``m_res_tvalid``    out    1      ``clk``
+``m_res_tready``    in     1      ``clk``
+``ring_clk``        in     1                   register ring clock, 100 MHz
+``ring_rst_n``      in     1      async        ring reset, active low
+``ring_in``         in     16     ``ring_clk`` ring words from the previous node
+``ring_out``        out    16     ``ring_clk`` ring words to the next node
+``scan_clk_top``    in     1                   shift clock of the top group
+``scan_clk_h0..3``  in     1 x 4               shift clocks of partitions 0 to 3
+``scan_mode``       in     1      static       1 in scan test
+``scan_en``         in     1      scan clocks  1 while shifting
+``scan_in``         in     20     scan clocks  chain inputs
+``scan_out``        out    20     scan clocks  chain outputs
+==================  =====  =====  ===========  =======================================
+
+In function ``scan_mode`` and ``scan_en`` are 0 and ``scan_in`` is ignored.
+
+2 Load stream
+=============
+
+2.1 Beats
+---------
+
+Each load beat has a kind in ``s_load_tuser[2:0]``. Key, value, query and
+gate beats carry 32 INT8 channels for each of the two heads of the pair in
+``s_load_tuser[3]``. Heads 0 and 1 form pair 0, heads 2 and 3 pair 1.
+Channel ``c`` of the pair's even head is ``s_load_tdata[8c+7:8c]`` and of
+its odd head ``s_load_tdata[256+8c+7:256+8c]``.
+
+======  ==========  ============================================
+Kind    Name        Content
+======  ==========  ============================================
+0       header      row parameters (Section 2.2), pair ignored
+1       key         ``k[j][0..31]`` of the next key
+2       value       ``v[j][0..31]`` of the next key
+3       query       ``q[0..31]`` of the next query
+4       gate        ``g[0..31]`` of the next query
+5 to 7  reserved    dropped, and flagged as a framing error
+======  ==========  ============================================
+
+A row is sent in this order. ``s_load_tlast`` is 1 on its last beat and 0
+on every other beat.
+
+=======  ========================================================
+Part     Beats
+=======  ========================================================
+header   1
+keys     for each key: key pair 0, key pair 1, value pair 0, value pair 1
+queries  for each query: query pair 0, query pair 1, gate pair 0, gate pair 1
+=======  ========================================================
+
+The engine counts beats from the header. A row whose ``s_load_tlast``
+does not fall on the last counted beat, or a reserved kind, sets the load
+framing error bit of ``STATUS``. It has no other effect.
+
+2.2 Row header
+--------------
+
+The header has the same layout on both input streams. Every encoding is
+valid.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[0]        mode: 0 starting node, 1 ending node (transposed bias)
+[7:1]      ignored
+[15:8]     key count minus 1 (1 to 256 keys)
+[31:16]    query count minus 1 (1 to 65,536 queries)
+others     ignored
+=========  ==========================================================
+
+2.3 Flow control
+----------------
+
+Key and value beats of a row are accepted only after the previous row's
+last query has made its last read of the key and value SRAMs of every head
+of the pair. Query and gate beats are accepted while a query slot of both
+heads of the pair is free (two slots per head). Within these limits the
+load ingress accepts one beat a cycle.
+
+3 Bias stream
+=============
+
+3.1 Beats
+---------
+
+A row starts with a header beat (``s_bias_tuser`` 1, layout of Section
+2.2), whose mode, key count and query count must equal those of the load
+header of the same row. The tiles of the row follow. Tile ``t`` holds
+queries ``16t`` to ``16t + nqt - 1``, with ``nqt = min(16, nq - 16t)``.
+With ``ng = ceil(nk / 16)`` key groups, the beats of a tile are:
+
+==============  ====================================================  ============
+Mode            Beats, outer loop first                               Byte i of a beat
+==============  ====================================================  ============
+starting node   head 0 to 3, query 0 to nqt - 1, key group 0 to ng - 1  key 16 kg + i
+ending node     head 0 to 3, key 0 to nk - 1                          query 16t + i
+==============  ====================================================  ============
+
+Byte ``i`` is ``s_bias_tdata[8i+7:8i]``. Bytes for keys at or above the
+key count, or queries at or above the query count, are stored or dropped
+and never used. ``s_bias_tlast`` is 1 on the last beat of a row. A
+mismatch sets the bias framing error bit of ``STATUS``.
+
+In ending-node mode the corner-turn buffer writes 16 words after every 16
+keys of a head, and after the head's last key, with zero bytes for missing
+keys. While it writes, ``s_bias_tready`` is 0, so the stream runs at half
+rate.
+
+3.2 Tile buffers
+----------------
+
+Every head has two tile buffers, one being filled and one being read. All
+heads swap together, on the edge after both of these hold: the fill
+buffers hold a complete tile of all four heads, and every head has
+released the tile that it reads (or none was being read). Tile beats of
+the next tile are accepted only after the swap, while a header beat is
+accepted at any point between tiles. After a core reset both buffers are
+empty.
+
+4 Result stream
+===============
+
+Each query gives one result packet per head, sent in head order (0 to 3)
+for each query, in query order. A packet has five beats. ``m_res_tuser``
+holds the head in bits [1:0] and is 1 in bit [2] on the statistics beat,
+which is the last beat of the packet (``m_res_tlast``).
+
+=====  =============================================================
+Beat   Content
+=====  =============================================================
+0..3   ``y[8b + i]`` in ``m_res_tdata[16i+15:16i]``, i = 0 to 7, beat b
+4      statistics: [15:0] max ``m`` (sign-extended), [39:16] sum ``l``,
+       [55:40] query index in the row, [56] row mode, others 0
+=====  =============================================================
+
+``y``, ``m`` and ``l`` are defined in Section 2.3 of the specification. A
+head whose result is not ready holds back the heads after it.
+
+5 Register ring
+===============
+
+5.1 Words
+---------
+
+The ring is a daisy chain of the accelerator's engines on 16-bit words at
+``ring_clk``. Each node registers ``ring_in`` and drives ``ring_out`` one
+cycle later. A command word is followed on the next cycle by its data
+word. Every other word is passed on unchanged and ignored.
+
+=========  ====================================================
+Bits       Command word
+=========  ====================================================
+[15]       1 (command)
+[14]       1 write, 0 read
+[13]       done: set by the node that executed the command
+[12:8]     hop count
+[7:0]      register address
+=========  ====================================================
+
+A node that receives a command with done at 0 and hop count 0 executes it
+and passes it on with done at 1. For a write it takes the data word, and
+for a read it replaces the data word with the register's value. A command
+with a hop count above 0 is passed on with the hop count less one, and a
+command with done at 1 is passed on unchanged. A word with bit 15 at 0 that
+follows no command is an idle word (``0x0000`` by convention).
+
+5.2 Registers
+-------------
+
+The registers of the node are listed below. A write to a read-only or
+unused address is ignored, and a read of an unused address returns 0.
+
+=======  ===============  ====  ========  ===============================================
+Address  Name             Mode  Reset     Function
+=======  ===============  ====  ========  ===============================================
+0x00     ``ID``           RO    0x7AE1    engine identifier
+0x01     ``CONTROL``      RW    0x0001    [0] gate enable
+0x02     ``SCORE_SCALE``  RW    0x1000    score scale ``S``
+0x03     ``BIAS_SCALE``   RW    0x0040    [7:0] bias scale ``B``
+0x04     ``STATUS``       RO    0x0000    [0] busy, [1] load framing error, [2] bias framing error
+0x05     ``ROWS``         RO    0x0000    rows completed, modulo 2^16
+=======  ===============  ====  ========  ===============================================
+
+``busy`` is 1 while any head has a row in progress or a result to send. The
+framing error bits stay set until a core reset. ``ROWS`` counts rows whose
+last result beat has left the result stream. ``STATUS`` and ``ROWS`` are
+taken from the core clock domain and may lag it by a few ring cycles.
+
+5.3 Settings and rows
+---------------------
+
+The core domain holds a copy of ``CONTROL``, ``SCORE_SCALE`` and
+``BIAS_SCALE``, renewed after each ring write and after each core reset.
+The load ingress writes that copy into every header that it forwards to the
+partitions. A row therefore uses the settings that the core domain held
+when its header beat passed the load ingress. A write whose data word
+reaches the node at least 100 ns before a row's header transfers on
+``s_load`` applies to that row. A write whose data word arrives after the
+header has transferred applies only to later rows. Between the two either
+can happen. No setting changes inside a row.
+
+6 Resets
+========
+
+6.1 Core reset alone
+--------------------
+
+``rst_n`` may fall at any time. ``s_load_tready``, ``s_bias_tready`` and
+``m_res_tvalid`` fall with it, with no clock edge, so no transfer completes
+on the edge after ``rst_n`` falls. A result packet in progress is ended
+without its remaining beats. Every row in progress, the query slots, the
+tile buffers and the corner-turn buffer are cleared. The ring-domain
+registers keep their values. ``STATUS`` and ``ROWS`` return to 0.
+
+After ``rst_n`` rises, the core domain leaves reset on the second rising
+edge of ``clk``, fetches the settings from the ring domain, and only then
+raises ``s_load_tready`` and ``s_bias_tready``. Both streams must restart
+with a row header. A beat offered in the first cycle after ``rst_n`` rises
+is held by the source and transfers when ``tready`` rises.
+
+6.2 Ring reset alone
+--------------------
+
+While ``ring_rst_n`` is 0, ``ring_out`` carries idle words and the
+ring-domain registers return to their reset values. The core domain keeps
+the settings that it holds until the next ring write. After ``ring_rst_n``
+rises, words on the first two rising edges of ``ring_clk`` are dropped, a
+word on the third may be dropped, and every word from the fourth edge on is
+processed. The ring master therefore sends only idle words in the first
+three cycles.
+
+7 Shared resources
+==================
+
+The outcome wherever requests meet on one resource is given below.
+
+==========================  =================================================================
+Resource                    Outcome
+==========================  =================================================================
+key and value SRAMs         written only between rows, after the last read (Section 2.3)
+bias SRAMs                  the writer uses the fill buffers and the heads the read buffers,
+                            so a read and a write never meet; a swap never changes a read
+                            already issued
+bias buffer swap            waits for the last head to release its tile; a head that is
+                            early waits for the swap
+result stream               head order for each query; no head overtakes another
+ring write during a row     applies from the next header (Section 5.3)
+ring read during a change   returns the old or the new value
+==========================  =================================================================
+
+8 Partition ports
+=================
+
+Every port of ``tae_head`` is registered on the partition's side. The
+top drives the partition's inputs from registers as well, except
+``clk``. A handshake transfers on an edge at which valid and ready are both
+1, and each side must take a transfer in any cycle in which its own
+registered ready is 1.
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Bits   Function
+=====================  =====  =====  ==============================================
+``clk``                in     1      core clock, or the partition's scan clock
+``rst_n``              in     1      synchronous reset, active low
+``load_valid``         in     1      beat for this head
+``load_kind``          in     3      kind as on the load stream (0 to 4)
+``load_data``          in     256    this head's channels, or the partition header
+``load_ready``         out    1
+``bias_rd_en``         out    1      bias word read
+``bias_rd_addr``       out    8      query in tile [7:4], key group [3:0]
+``bias_rd_data``       in     128    bias word, four edges after the address
+``bias_tile_valid``    in     1      the read buffer holds a tile for this head
+``bias_tile_done``     out    1      one-cycle pulse after the tile's last read
+``res_valid``          out    1      result beat
+``res_data``           out    128    result beat (Section 4)
+``res_last``           out    1      statistics beat
+``res_ready``          in     1
+``head_busy``          out    1      a row in progress or a result to send
+``scan_mode``          in     1
+``scan_en``            in     1
+``scan_in``            in     4
+``scan_out``           out    4
+=====================  =====  =====  ==============================================
+
+The partition header is the row header with the settings added by the load
+ingress.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[0]        mode
+[15:8]     key count minus 1
+[31:16]    query count minus 1
+[47:32]    score scale ``S``
+[55:48]    bias scale ``B``
+[56]       gate enable
+others     0
+=========  ==========================================================

@@ -1,0 +1,411 @@
+.. ============================================================================
+.. plan.rst
+.. Ionian-TAE specification and implementation plan
+.. ============================================================================
+
+=============================
+Ionian-TAE specification
+=============================
+
+1 Design
+========
+
+Ionian-TAE is the triangle attention engine of a protein-structure
+accelerator. It computes gated triangle attention over one row of a pair
+map at a time, for four heads of 32 channels, around the starting node or,
+on the transposed map, around the ending node. The keys and values of up to
+256 residues are held on chip. Longer rows are processed as key segments,
+and every result carries its running max and running sum, so that the
+vector unit can merge the segments.
+
+The engine is one top level, ``tae_top``, with four instances
+(``u_head0`` to ``u_head3``) of one hardened partition, ``tae_head``. Each
+partition computes one head. The top holds the bias tile buffers, fans the
+load stream out to the partitions, merges the head outputs and hosts the
+register ring node. The engine is built in ASAP7 for 937.5 MHz at the slow
+corner (SS, 0.63 V, 100 C).
+
+The planned sizes are listed below.
+
+=================  =========  ===============  =============================
+Item               Instances  Cells, planned   SRAMs
+=================  =========  ===============  =============================
+``tae_head``       4          26,000 each      4 x ``fakeram_256x128``
+``tae_top`` logic  1          12,000           8 x ``fakeram_256x128``
+Engine                        116,000          24
+=================  =========  ===============  =============================
+
+The lane count ``LANES`` is 16. Only 8 and 16 divide the 32 channels, and
+the throughput target of Section 2.2 holds only at 16.
+
+Every SRAM is the kit's ``fakeram_256x128``: 256 words of 128 bits, one
+read-write port, registered read, 16.72 x 84.0 um, pins on the left edge on
+M4. It is placed unrotated or mirrored about the vertical axis, never
+turned, since its M4 pins must be reached along M4. It has a typical timing
+view only, so every timing figure that rests on it is an estimate and
+carries the 10% derate of sign-off. The project simulates the macro with
+its own model (plain writes, read data unknown on the cycle after a cycle
+without a read), and every read word is taken into an enabled register.
+
+2 Function
+==========
+
+2.1 Row sequence
+----------------
+
+A row is processed in three phases. The keys and values of the row are
+written into the partitions' SRAMs. The queries are then streamed one at a
+time with their gates, while the bias tiles for 16 queries at a time fill
+the top's bias buffers. The last query then drains, and the next row's keys
+are accepted as soon as the last query has made its last read of the key
+and value SRAMs.
+
+Every row starts with a header beat on the load stream and on the bias
+stream. The header gives the row's mode, key count and query count
+(Section 3 of the interface specification). The load ingress adds the
+current register settings to the header that it forwards to the
+partitions, so every row carries its own parameters and settings. A ring
+write therefore takes effect for exactly the rows whose header passes the
+load ingress after the new value has reached the core clock domain, and
+never inside a row.
+
+2.2 Throughput
+--------------
+
+With 16 lanes a partition consumes one key every two cycles (channels 0 to
+15, then 16 to 31). The budget of a 256-residue row is derived below.
+
+=====================================  ===========  =========================
+Part of the row period                 Cycles       Note
+=====================================  ===========  =========================
+Queries, 256 x 256 keys x 2 cycles     131,072
+Key and value load, 256 keys x 4       1,024        one load beat a cycle
+First query's four beats               4
+Pipeline fill, issue to result copy    about 20     Section 2.5
+Row period, planned                    about 132,120
+Target                                 133,000      ``bench_row_cycles``
+=====================================  ===========  =========================
+
+The margin of about 880 cycles allows no idle cycle between queries. The
+query and gate registers are therefore double-buffered, and the next
+query's beats are loaded while the current query runs. The bias stream
+runs one tile ahead of the queries, also across a row boundary, so the
+bias fill is never part of the row period.
+
+2.3 Arithmetic
+--------------
+
+All query, key, value, gate and bias elements are INT8 (two's complement).
+The settings are the score scale ``S`` (16-bit unsigned), the bias scale
+``B`` (8-bit unsigned) and the gate enable. The softmax works in base 2,
+with the running max kept as an integer exponent. ``>>>`` is an arithmetic
+right shift (rounding toward minus infinity) and ``>>`` a logical one. For
+query ``q`` and key ``j`` of a row the engine computes, exactly:
+
+============  =====================================================  ==========
+Quantity      Definition                                             Format
+============  =====================================================  ==========
+score         s = sum over c of q[c] * k[j][c], c = 0 to 31           21-bit signed
+scaled score  x = ((s * S) >>> 16) + b[q][j] * B                     21-bit signed, 8 fraction bits
+integer part  xi = x >>> 8                                           13-bit signed
+fraction      xf = x & 255                                           8-bit unsigned
+exponent      E(f) = round(2^(14 + f / 256)), f = 0 to 255             15-bit unsigned
+============  =====================================================  ==========
+
+The running state of a query is the max ``m`` (13-bit signed), the sum
+``l`` (24-bit unsigned) and 32 accumulators ``acc[c]`` (32-bit signed). For
+each key ``j`` in order, with ``sat(n) = min(n, 31)``:
+
+============  =========================================================
+Step          Key 0 / every later key
+============  =========================================================
+new max       m' = xi / m' = max(m, xi)
+rise          r = 0 / r = m' - m
+distance      d = m' - xi
+weight        p = E(xf) >> sat(d)
+sum           l = p / l = (l >> sat(r)) + p
+accumulators  acc[c] = p * v[j][c] / acc[c] = (acc[c] >>> sat(r)) + p * v[j][c]
+max           m = m'
+============  =========================================================
+
+``E(f)`` is rounded half up. ``E(0)`` is 16384 and ``E(255)`` is 32679.
+The key that sets the final max has ``d = 0``, and no rise follows it, so
+at the end of a query ``l`` is at least 16384 and below 2^23. ``p * v``
+fits 23 bits, and 256 of them fit the 32-bit accumulators with no
+overflow. No result is saturated inside the loop.
+
+At the end of a query the output unit computes, for every channel:
+
+=================  =================================================  ===============
+Quantity           Definition                                         Format
+=================  =================================================  ===============
+reciprocal         R = floor(2^40 / l)                                27-bit unsigned
+normalized         o[c] = sat16((acc[c] * R) >>> 32)                  16-bit signed, 8 fraction bits
+gate               G(g) = min(round(32768 / (1 + e^(-g / 16))), 32767)  15-bit unsigned
+gated output       y[c] = (o[c] * G(g[c])) >>> 15, gate enabled       16-bit signed, 8 fraction bits
+                   y[c] = o[c], gate disabled
+=================  =================================================  ===============
+
+``sat16`` clamps to -32768 to 32767. ``G`` is rounded half up. A result
+carries ``y[0..31]``, the final ``m`` and the final ``l``. The real weight
+of a segment is ``l * 2^(m - 14)``, relative to the scale of ``x``, so the
+vector unit merges two segments of the same query by weighting each
+segment's ``y`` with its weight.
+
+The reference model ``model/tae_model.py`` implements this section and the
+stream formats of the interface specification bit for bit. It was written
+from this section before the RTL.
+
+2.4 Bias path
+-------------
+
+Each head has two bias buffers in the top. A buffer holds a tile of 16
+queries by 256 keys (4,096 bytes, one SRAM). A word holds the bias of 16
+keys of one query, at address ``qi * 16 + kg`` for query ``qi`` of the tile
+and key group ``kg``. Byte ``i`` of the word belongs to key ``16 * kg + i``.
+A partition reads one word every 32 cycles and selects one byte per key.
+
+In starting-node mode a bias beat of 16 bytes is one word, and it is written
+as it arrives. In ending-node mode a beat holds the 16 queries of one key,
+and a 16 x 16 byte corner-turn buffer in the top collects 16 beats and
+writes 16 words. After the last key of each head's tile the buffer is
+written even when it holds fewer than 16 keys, with the unused key bytes
+set to zero. The bias stream then runs at half rate, which takes 2,048
+cycles for a tile of four heads against 8,192 cycles of use.
+
+The bias read path has fixed stages, counted in clock edges from the edge
+that loads the partition's bias address register:
+
+=====  =================================================================
+Edge   Register loaded
+=====  =================================================================
+0      partition bias address register (``bias_rd_addr``, ``bias_rd_en``)
+1      SRAM address and read (registered read)
+2      top read-data register, after the buffer select
+3      partition bias word register
+4      partition byte-select register (byte times ``B``)
+5      scaled score ``x`` (the score adder)
+=====  =================================================================
+
+The bias lead is therefore 4 edges from the address register to the
+byte-select register, which is the adder's bias input, and the adder takes
+the byte on edge 5. The partition issues the address of a key group's word
+so that the byte-select register holds the byte of each key exactly when
+that key's scaled score is formed. This meets the requirement that a word
+reaches the adder at most six cycles after its address issues. A testbench
+assertion checks that the byte at the adder belongs to the key at the
+adder.
+
+Both buffers of all heads swap together. The swap happens when the fill
+buffers hold a complete tile and every head has released the tile that it
+was reading. A head that finishes a tile raises ``bias_tile_done`` for one
+cycle. Its ``bias_tile_valid`` then stays low until the swap, so a head
+that reaches the next tile early waits for the swap and never reads the old
+tile again. The read-data select of each head is registered with the read,
+so a swap on the edge after a head's last read never changes that read's
+data.
+
+2.5 Partition pipeline
+----------------------
+
+The partition runs one query against all keys of the row, one key every
+two cycles, with channels 0 to 15 in the first cycle (half A) and 16 to 31
+in the second (half B). The stages are counted in edges from the edge that
+loads the key's half-A SRAM address.
+
+=====  =====================  ==============================================
+Edge   Unit                   Register loaded
+=====  =====================  ==============================================
+0      ``head_ctrl``          K-low address (half A); K-high on edge 1
+1      SRAM                   K-low read
+2      ``score_unit``         key word register (enabled)
+3      ``score_unit``         16 INT8 products
+4      ``score_unit``         four sums of four products
+5      ``score_unit``         half sum (half A; half B on edge 6)
+7      ``score_unit``         score ``s``, sum of both halves
+8      ``score_unit``         partial products of ``s * S``
+9      ``score_unit``         ``(s * S) >>> 16``
+10     ``score_unit``         scaled score ``x`` (bias added)
+11     ``softmax_unit``       new max ``m'``, ``d``, ``r`` (one-cycle loop)
+12     ``softmax_unit``       ``E(xf)``
+13     ``softmax_unit``       weight ``p``; running sum ``l``
+14     ``value_acc``          16 products ``p * v`` (half A; half B on 15)
+15     ``value_acc``          accumulators of half A (half B on 16)
+=====  =====================  ==============================================
+
+The value address registers are loaded on edges 11 (V low) and 12 (V
+high), the SRAMs read on edges 12 and 13, and the value words are
+registered on edges 13 and 14. The bias address of a key group is loaded
+on edge 5 of the group's first key, which puts each key's byte into the
+byte-select register on that key's edge 9. The running-max compare and
+select is a loop of one cycle: ``m'`` is formed from the registered ``m``
+and the incoming ``xi`` in one clock cycle.
+
+At the end of a query, ``m``, ``l``, the accumulators and the query's 32
+gate values are copied toward the output buffer, each on the edge after
+its own last update for that query, while the first key of the next query
+follows with no gap. The output unit computes the reciprocal by restoring
+division (one quotient bit a cycle), then normalizes and gates the 32
+channels one at a time through one pipelined multiplier pair, and sends
+the five result beats. That takes under 100 of the 512 cycles of a query.
+
+A query starts only when its query and gate beats are loaded, its bias tile
+is valid (first query of a tile), and the output buffer is empty, so the
+previous query's result can be copied on its last edge. Once started, a
+query runs to its end with no stall, which keeps the bias lead and the key
+stream aligned.
+
+2.6 Top units
+-------------
+
+==================  =========================================================
+Unit                Function
+==================  =========================================================
+``load_ingress``    Register slice and skid buffer at the north edge, beat
+                    decode, settings added to the header, registered fan-out
+                    down the spine with a handshake per head
+``bias_ingress``    Register slice, corner-turn buffer, write addressing,
+                    tile state and swap
+``bias_store``      Eight SRAM wrappers, two per head, read-data register
+                    after the buffer select
+``result_merge``    Takes each query's results from the four heads in head
+                    order and sends them on the result stream
+``reg_node``        Register ring node in the ring clock domain, settings
+                    and status crossing to the core clock
+``clock_reset``     Reset synchronizers, scan clock multiplexers and scan
+                    enable retiming
+==================  =========================================================
+
+3 Clocks, resets and test
+=========================
+
+3.1 Clocks
+----------
+
+The engine has three asynchronous clock groups. The core clock is one
+eighth of the 7,500 MT/s LPDDR5X rate.
+
+==================  ============  ==========  ========  ======================
+Clock               Port          Period      Mode      Registers
+==================  ============  ==========  ========  ======================
+``clk``             ``clk``       1.0666 ns   func      datapath, top and heads
+``ring_clk``        ``ring_clk``  10 ns       func      register ring node
+``scan_clk_top``    own port      10 ns, 0    shift     every top register
+``scan_clk_h0..3``  own ports     10 ns, 2,   shift     partitions 0 to 3
+                                  4, 6, 8 ns
+==================  ============  ==========  ========  ======================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. Each
+partition has one clock pin, fed by a clock multiplexer in the top that
+selects ``clk`` in function and the partition's scan clock while
+``scan_mode`` is 1. The top's core and ring registers have their own
+multiplexers to ``scan_clk_top``.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously and released through a two-stage synchronizer in
+its domain. All other registers have synchronous resets, because the kit's
+scan flip-flops have no asynchronous reset. The partitions take the core
+reset as a registered synchronous input. The behaviour of each reset alone
+is specified in the interface specification.
+
+3.3 Scan
+--------
+
+The scan groups are the top and the four partitions. In shift mode each
+group is clocked by its own scan clock, with rising edges 2 ns apart. The
+margin over the required 1.5 ns covers the difference in insertion delay
+between groups. There are 20 chains, four per group, with all lengths
+within 5% of each other. A chain that crosses groups runs from a later
+phase to an earlier one, so the receiving group samples before the sending
+group shifts, and such a crossing is timed as an ordinary path. Scan enable
+is retimed once in the top group and once in each partition, on that
+group's own clock. The SRAM chip enables are forced low while ``scan_mode``
+is 1, and every clock gate takes ``scan_en`` on its test enable.
+
+3.4 Clock gating
+----------------
+
+Each partition gates the clock of its datapath (score, softmax, value and
+output units) with one gate near the root of each branch. A branch is
+enabled while the head has a row in progress or a result to send. The load
+interface and control registers stay on the ungated branch, so a header
+beat always reaches the partition and wakes its datapath. The top gates the
+corner-turn buffer, the bias write logic and the result merge in the same
+way.
+
+4 Floorplan
+===========
+
+4.1 Top
+-------
+
+The top is a north-south spine with two partitions on each side: head 0
+north-west, head 1 north-east, head 2 south-west and head 3 south-east.
+The western copies are mirrored about the vertical axis, so that the pin
+edge of every partition faces the spine. The channel between the two
+partitions on one side is at most 12 um.
+
+The eight bias SRAMs stand in the spine in two columns of four, each
+head's pair stacked beside that head's partition. The west column is
+mirrored, so its pins face west toward heads 0 and 2, and the east column
+faces east toward heads 1 and 3. The load ingress sits at the north end of
+the spine under the stream pins, and the result merge at the south end.
+The ring and scan pins enter on the west edge. The top routes on M1 to M7
+and crosses the partitions on M7 only. M8 and M9 carry power.
+
+4.2 Partition
+-------------
+
+The four SRAMs form a 2 x 2 block at the edge opposite the pins, with their
+pins facing the datapath. K low and K high are placed nearest the score
+lanes, V low and V high nearest the value lanes. The load and bias input
+registers lie along the pin edge. The partition routes on M1 to M6, with a
+standard-cell utilization of 54%, counted over the core outside the SRAMs,
+their halos and the pin channel.
+
+4.3 Power grid
+--------------
+
+Supply enters at alternating VDD and VSS bumps on a 50 um grid over the
+whole block, so each rail has half the bumps. The top carries a mesh on M8
+and M9 from those bumps, and M7 straps down to the partitions' power pins
+on M6. Each partition has M1 rails, M2 and M5 straps, and M6 straps that
+are its power pins. The SRAMs' M4 supply pins are reached by M5 straps.
+
+5 Budgets
+=========
+
+5.1 Timing
+----------
+
+All targets apply at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+The top's port budgets are given below. They count from the mean clock
+arrival at the port registers.
+
+==================  ===========  ============  =====================
+Ports               Input delay  Output delay  Clock
+==================  ===========  ============  =====================
+``s_load_*``        430 ps       430 ps        ``clk``
+``s_bias_*``        580 ps       580 ps        ``clk``
+``m_res_*``         480 ps       480 ps        ``clk``
+``ring_*``          4.0 ns       4.0 ns        ``ring_clk``
+every port, shift   4.0 ns       4.0 ns        the group's scan clock
+==================  ===========  ============  =====================
+
+Every partition port is registered on the partition's side. The partition
+budgets leave at least 60% of the period to the top's wires on the load and
+bias paths, so a partition input or output may use at most 40% (427 ps)
+inside the partition.
+
+5.2 IR drop
+-----------
+
+The static drop limit is 3% per rail at 1.25 times peak power, in function
+and in shift. Sign-off measures each level at the power of the workload
+window in which four heads compute while the next bias tile fills. The
+limit at that power is 3% / 1.25 = 2.4%, shared as 0.5% inside a partition
+and 1.9% in the top's grid, because the two drops add. SRAMs count 7 mW
+while read or written and 0.3 mW while idle, and are idle in shift.

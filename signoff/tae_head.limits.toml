@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# tae_head.limits.toml
+# Sign-off limits of the attention head partition
+# ----------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 52000                          # ceiling, twice the 26,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.5                      # partition share of 2.4% at the peak window
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# 937.5 MHz, period rounded down
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.0666
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift on the partition clock pin
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["*"]
+uncertainty_ns = [0.008, 0.030]
