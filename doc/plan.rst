@@ -395,6 +395,15 @@ Ports               Input delay  Output delay  Clock
 every port, shift   4.0 ns       4.0 ns        the group's scan clock
 ==================  ===========  ============  =====================
 
+The budgets are met only if the clock reaches the port registers early.
+For ``s_bias_tready``, 1066.6 - 580 - 30 = 456 ps remain for the clock
+insertion delay, the register, the reset gate and the port buffer. The
+registers at the top's stream ports are therefore clocked from a branch of
+the top's tree near the ``clk`` port, not balanced to the partitions, with
+an insertion delay of at most 250 ps at SS. That leaves about 200 ps for
+the register and the port logic. The integration notes give the measured
+insertion delay.
+
 Every partition port is registered on the partition's side. The partition
 budgets leave at least 60% of the period to the top's wires on the load and
 bias paths, so a partition input or output may use at most 40% (427 ps)
