@@ -1,0 +1,97 @@
+{
+  "top": "tae_top",
+  "files": [
+    "rtl/common/tae_sram_256x128.sv",
+    "rtl/common/tae_clock_gate.sv",
+    "rtl/common/tae_clock_mux.sv",
+    "rtl/common/tae_sync.sv",
+    "rtl/common/tae_reset_sync.sv",
+    "rtl/head/head_ctrl.sv",
+    "rtl/head/head_load.sv",
+    "rtl/head/head_out.sv",
+    "rtl/head/head_qslot.sv",
+    "rtl/head/score_unit.sv",
+    "rtl/head/softmax_unit.sv",
+    "rtl/head/tae_head.sv",
+    "rtl/head/value_acc.sv",
+    "rtl/top/bias_ingress.sv",
+    "rtl/top/bias_store.sv",
+    "rtl/top/clock_reset.sv",
+    "rtl/top/load_ingress.sv",
+    "rtl/top/reg_node.sv",
+    "rtl/top/result_merge.sv",
+    "rtl/top/tae_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tae_tb",
+    "files": [
+      "tb/tae_tb_pkg.sv",
+      "tb/tae_ring_master.sv",
+      "tb/tae_scoreboard.sv",
+      "tb/tae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model_vectors.hex"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=ending +seed=2",
+      "+test=mixed +seed=3",
+      "+test=random +seed=4",
+      "+test=slow_sink +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=ring +seed=8",
+      "+test=gates +seed=9",
+      "+test=vectors +seed=10",
+      "+test=workload +seed=11"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tae_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tae_top/config.mk",
+    "sdc": [
+      "constraints/tae_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
