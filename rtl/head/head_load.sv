@@ -9,19 +9,17 @@
 // low and high SRAM of its kind at the key counter, a query beat fills the
 // next free slot and a gate beat completes it.
 //
-// load_ready is a flop. Its value for the next cycle is set from the beat
-// counts of the row, after the beat in the input register has been acted
-// on. The beat that may transfer while load_ready is 1 is either the next
-// beat of the row or the one after it (when another beat transfers at the
-// same edge as load_ready is being set), so load_ready is 1 only when both
-// of these can be taken:
-//   - when a header or a key or value beat can be next or next but one, the
-//     key and value SRAMs must be free: no query waiting in a slot and no
-//     SRAM read of a running query still to come (Interface specification,
-//     Section 2.3, rule for key and value beats);
-//   - when a query beat can be next or next but one, a slot must be free
-//     beyond the one that a query beat in the input register takes.
-// A header waits for the SRAMs as well, which costs one cycle per row.
+// load_ready is a flop. Its value for the next cycle is set from the kind
+// of the next beat, which a port-side tracker predicts from the beats that
+// have transferred, including one transferring in this cycle:
+//   - a header can always be taken, since every slot carries its own row
+//     parameters;
+//   - a key or value beat needs the key and value SRAMs free: no query
+//     waiting in a slot and no SRAM read of a running query still to come
+//     (Interface specification, Section 2.3);
+//   - a gate beat completes the slot of the query beat before it, so it can
+//     always be taken;
+//   - a query beat needs a free slot.
 module head_load (
   input  logic              clk,
   input  logic              rst_n,
@@ -102,6 +100,21 @@ module head_load (
   logic         slot_avail;
   logic         ready_next;
   logic         ready_q;
+
+  // Port-side tracker of the next beat's kind
+  logic         port_xfer;
+  logic [1:0]   port_phase;
+  logic [1:0]   port_phase_next;
+  logic         port_gate;
+  logic         port_gate_next;
+  logic [7:0]   port_key;
+  logic [7:0]   port_key_next;
+  logic [15:0]  port_query;
+  logic [15:0]  port_query_next;
+  logic [7:0]   port_nkm1;
+  logic [7:0]   port_nkm1_next;
+  logic [15:0]  port_nqm1;
+  logic [15:0]  port_nqm1_next;
 
   // --------------------------------------------------------------------------
   // Input register: data and kind taken every cycle, the valid bit only for
@@ -261,12 +274,71 @@ module head_load (
   assign sram_free  = ~slot_busy_next[0] & ~slot_busy_next[1] & ~rd_busy;
   assign slot_avail = ~slot_busy_next[0] | ~slot_busy_next[1];
 
+  assign port_xfer = load_valid & ready_q;
+
   always_comb begin
-    if (phase_next == PH_QG) begin
-      ready_next = slot_avail;
-    end else begin
-      ready_next = sram_free;
+    port_phase_next = port_phase;
+    port_gate_next  = port_gate;
+    port_key_next   = port_key;
+    port_query_next = port_query;
+    port_nkm1_next  = port_nkm1;
+    port_nqm1_next  = port_nqm1;
+    if (port_xfer) begin
+      case (load_kind)
+        KIND_HEADER: begin
+          port_phase_next = PH_KV;
+          port_gate_next  = 1'b0;
+          port_key_next   = 8'd0;
+          port_query_next = 16'd0;
+          port_nkm1_next  = load_data[15:8];
+          port_nqm1_next  = load_data[31:16];
+        end
+        KIND_VALUE: begin
+          port_key_next = port_key + 8'd1;
+          if (port_key == port_nkm1) begin
+            port_phase_next = PH_QG;
+          end
+        end
+        KIND_QUERY: begin
+          port_gate_next = 1'b1;
+        end
+        KIND_GATE: begin
+          port_gate_next  = 1'b0;
+          port_query_next = port_query + 16'd1;
+          if (port_query == port_nqm1) begin
+            port_phase_next = PH_HEADER;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_phase <= PH_HEADER;
+      port_gate  <= 1'b0;
+      port_key   <= 8'd0;
+      port_query <= 16'd0;
+      port_nkm1  <= 8'd0;
+      port_nqm1  <= 16'd0;
+    end else begin
+      port_phase <= port_phase_next;
+      port_gate  <= port_gate_next;
+      port_key   <= port_key_next;
+      port_query <= port_query_next;
+      port_nkm1  <= port_nkm1_next;
+      port_nqm1  <= port_nqm1_next;
+    end
+  end
+
+  always_comb begin
+    case (port_phase_next)
+      PH_KV:   ready_next = sram_free;
+      PH_QG:   ready_next = port_gate_next | slot_avail;
+      default: ready_next = 1'b1;
+    endcase
   end
 
   always_ff @(posedge clk) begin
