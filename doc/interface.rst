@@ -83,9 +83,13 @@ keys     for each key: key pair 0, key pair 1, value pair 0, value pair 1
 queries  for each query: query pair 0, query pair 1, gate pair 0, gate pair 1
 =======  ========================================================
 
-The engine counts beats from the header. A row whose ``s_load_tlast``
-does not fall on the last counted beat, or a reserved kind, sets the load
-framing error bit of ``STATUS``. It has no other effect.
+The engine counts beats from the header, and a beat of a reserved kind
+counts as a beat of the row. The load framing error bit of ``STATUS`` is
+set by a reserved kind, by an ``s_load_tlast`` that does not fall on the
+last counted beat, by a header with ``s_load_tlast`` at 1, and by a beat
+other than a header between rows. A header inside a row also sets it and
+starts a new count. The bit has no other effect, and a source that breaks
+the stated order gets undefined results.
 
 2.2 Row header
 --------------
@@ -170,6 +174,10 @@ Beat   Content
 
 ``y``, ``m`` and ``l`` are defined in Section 2.3 of the specification. A
 head whose result is not ready holds back the heads after it.
+``m_res_tvalid`` may fall between the beats of a packet, since the merge
+takes a beat from a head at most every second cycle. The merge keeps the
+query counts of up to four rows, and the load ingress holds back a row
+header while four rows are outstanding.
 
 5 Register ring
 ===============
@@ -249,7 +257,9 @@ registers keep their values. ``STATUS`` and ``ROWS`` return to 0.
 
 After ``rst_n`` rises, the core domain leaves reset on the second rising
 edge of ``clk``, fetches the settings from the ring domain, and only then
-raises ``s_load_tready`` and ``s_bias_tready``. Both streams must restart
+raises ``s_load_tready`` and ``s_bias_tready``. The fetch crosses to the
+ring clock and back, so at the nominal clocks the ready signals rise about
+30 ``clk`` cycles after ``rst_n``. Both streams must restart
 with a row header. A beat offered in the first cycle after ``rst_n`` rises
 is held by the source and transfers when ``tready`` rises.
 
@@ -287,8 +297,8 @@ ring read during a change   returns the old or the new value
 =================
 
 Every port of ``tae_head`` is registered on the partition's side. The
-top drives the partition's inputs from registers as well, except
-``clk``. A handshake transfers on an edge at which valid and ready are both
+top drives the partition's inputs from registers as well, except ``clk``
+and the static ``scan_mode``, which comes straight from its port. A handshake transfers on an edge at which valid and ready are both
 1, and each side must take a transfer in any cycle in which its own
 registered ready is 1.
 

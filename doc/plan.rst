@@ -216,7 +216,7 @@ loads the key's half-A SRAM address.
 =====  =====================  ==============================================
 Edge   Unit                   Register loaded
 =====  =====================  ==============================================
-0      ``head_ctrl``          K-low address (half A); K-high on edge 1
+0      ``head_ctrl``          key address; K low read on edge 1, K high on 2
 1      SRAM                   K-low read
 2      ``score_unit``         key word register (enabled)
 3      ``score_unit``         16 INT8 products
@@ -244,16 +244,28 @@ and the incoming ``xi`` in one clock cycle.
 At the end of a query, ``m``, ``l``, the accumulators and the query's 32
 gate values are copied toward the output buffer, each on the edge after
 its own last update for that query, while the first key of the next query
-follows with no gap. The output unit computes the reciprocal by restoring
-division (one quotient bit a cycle), then normalizes and gates the 32
-channels one at a time through one pipelined multiplier pair, and sends
-the five result beats. That takes under 100 of the 512 cycles of a query.
+follows with no gap. The copies are made on edge 12 of the last key (``m``, the gates and the
+query's tags), edge 14 (``l``) and edges 16 and 17 (the two halves of the
+accumulators). The output unit computes the reciprocal by restoring
+division (27 quotient bits, one a cycle), then normalizes and gates the 32
+channels in four groups of eight through a six-stage pipeline, and sends
+the five result beats. It releases the output buffer about 85 cycles after
+``l`` is copied, well inside the 512 cycles of a 256-key query.
 
 A query starts only when its query and gate beats are loaded, its bias tile
-is valid (first query of a tile), and the output buffer is empty, so the
-previous query's result can be copied on its last edge. Once started, a
-query runs to its end with no stall, which keeps the bias lead and the key
-stream aligned.
+is valid (first query of a tile), and the output buffer can take the
+result of the query that ends before it. Once started, a query runs to its
+end with no stall, which keeps the bias lead and the key stream aligned.
+With short rows or a slow result sink a query can end while the buffer is
+still full and no later query has started. Its result then waits in the
+unit registers with its slot held, and is copied as a whole when the
+buffer is released. No query starts before that copy.
+
+A head that starts the last query of a tile holds off the next tile's
+first query. ``bias_tile_done`` pulses on the edge after that query's last
+bias address, and the hold ends on the fourth edge after the pulse, when
+the top has already dropped ``bias_tile_valid`` for this head. The next
+tile's first query then starts once ``bias_tile_valid`` is seen at 1.
 
 2.6 Top units
 -------------
@@ -349,9 +361,11 @@ edge of every partition faces the spine. The channel between the two
 partitions on one side is at most 12 um.
 
 The eight bias SRAMs stand in the spine in two columns of four, each
-head's pair stacked beside that head's partition. The west column is
-mirrored, so its pins face west toward heads 0 and 2, and the east column
-faces east toward heads 1 and 3. The load ingress sits at the north end of
+head's pair stacked beside that head's partition. The macro's pins lie on
+its west edge when unrotated, so the west column is placed unrotated with
+its pins facing heads 0 and 2, and the east column is mirrored to face
+heads 1 and 3. A logic strip between each column and its partitions holds
+the bias read registers and the load fan-out registers. The load ingress sits at the north end of
 the spine under the stream pins, and the result merge at the south end.
 The ring and scan pins enter on the west edge. The top routes on M1 to M7
 and crosses the partitions on M7 only. M8 and M9 carry power.
