@@ -446,4 +446,26 @@ module head_ctrl (
   assign en_value   = en_value_q;
   assign en_out     = en_out_q;
 
+  // --------------------------------------------------------------------------
+  // Bias lead: the word taken on edge 8 of a group's first key is the one
+  // addressed on edge 5 for that key's query and group, and the byte
+  // selected on edge 9 is that key's own (specification, Section 2.4).
+  // These registers feed only the assertion and are removed by synthesis.
+  // --------------------------------------------------------------------------
+  logic [1:0]      lead_en;
+  logic [1:0][7:0] lead_addr;
+  logic [7:0][7:0] lead_key;
+
+  always_ff @(posedge clk) begin
+    lead_en   <= {lead_en[0], bias_rd_en};
+    lead_addr <= {lead_addr[0], bias_rd_addr};
+    lead_key  <= {lead_key[6:0], iss_qin, iss_key[7:4]};
+  end
+
+  bias_word_of_key: assert property (@(posedge clk) disable iff (!rst_n)
+    bw_load |-> (lead_en[1] && (lead_addr[1] == lead_key[7])));
+
+  bias_byte_of_key: assert property (@(posedge clk) disable iff (!rst_n)
+    kp_valid[8] |-> (bsel_idx == kp_klo[8]) && (kp_klo[8] == $past(kp_klo[7])));
+
 endmodule
