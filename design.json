@@ -61,17 +61,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=basic +seed=1",
-      "+test=ending +seed=2",
-      "+test=mixed +seed=3",
-      "+test=random +seed=4",
-      "+test=slow_sink +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=ring_reset +seed=7",
-      "+test=ring +seed=8",
-      "+test=gates +seed=9",
-      "+test=vectors +seed=10",
-      "+test=workload +seed=11"
+      "+test=basic",
+      "+test=ending",
+      "+test=mixed",
+      "+test=random +seed=2",
+      "+test=random +seed=7",
+      "+test=slow_sink",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=gates",
+      "+test=workload",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",
