@@ -28,3 +28,27 @@ model-vectors:
 
 model-selftest:
 	$(PYTHON) model/tae_model.py --selftest
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_JOBS ?= 8
+
+.PHONY: ci top-early
+
+top-early: $(TOP_RESULTS)/3_place.def
+	signoff run signoff/tae_top.toml --early $<
+
+ci:
+	scripts/ci_steps.sh \
+	  "model|$(MAKE) model-selftest" \
+	  "function|signoff run signoff/tae_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function" \
+	  "head-design|signoff run signoff/tae_head.toml --only lock,design --out build/signoff/ci_head_design" \
+	  "head-place|$(MAKE) head-check" \
+	  "head-equivalence|$(MAKE) head-equiv-placed" \
+	  "head-early|$(MAKE) head-early" \
+	  "top-place|$(MAKE) top-check" \
+	  "top-early|$(MAKE) top-early" \
+	  "floorplan|$(MAKE) top-floorplan-check floorplan-check" \
+	  "floorplan-bad-input|$(MAKE) floorplan-check-bad"

@@ -112,7 +112,8 @@ others     ignored
 
 Key and value beats of a row are accepted only after the previous row's
 last query has made its last read of the key and value SRAMs of every head
-of the pair. Query and gate beats are accepted while a query slot of both
+of the pair. A row header is accepted while the previous row's queries are
+still running or waiting in their slots, and it waits for no query slot. Query and gate beats are accepted while a query slot of both
 heads of the pair is free (two slots per head). Within these limits the
 load ingress accepts one beat a cycle.
 
@@ -143,7 +144,8 @@ mismatch sets the bias framing error bit of ``STATUS``.
 In ending-node mode the corner-turn buffer writes 16 words after every 16
 keys of a head, and after the head's last key, with zero bytes for missing
 keys. While it writes, ``s_bias_tready`` is 0, so the stream runs at half
-rate.
+rate. A tile of 256 keys is then accepted in at most 2,048 cycles when the
+source offers a beat in every cycle and the fill buffers are free.
 
 3.2 Tile buffers
 ----------------

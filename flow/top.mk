@@ -112,14 +112,18 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 # Both modes: an unconstrained endpoint, a query that finds nothing, an
 # illegal macro or cell, or an open supply fails the stage. The top's
 # western partitions and east SRAM column are mirrored.
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def \
+	    ODB_FILE=$< DEF_FILE=$@
+
 $(TOP_CHECKS)/pass: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/common/check_placed.tcl
 	@rm -f $@ && mkdir -p $(TOP_CHECKS)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=check_func \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=func CHECK_SDC=$(abspath $(TOP_SDC)) \
-	    CHECK_ORIENTS="R0 MY" CHECK_REPORT=$(abspath $(TOP_CHECKS))/func.txt
+	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n" CHECK_REPORT=$(abspath $(TOP_CHECKS))/func.txt
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=check_shift \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=shift CHECK_SDC=$(abspath $(TOP_SHIFT_SDC)) \
-	    CHECK_ORIENTS="R0 MY" CHECK_REPORT=$(abspath $(TOP_CHECKS))/shift.txt
+	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n" CHECK_REPORT=$(abspath $(TOP_CHECKS))/shift.txt
 	@cat $(TOP_CHECKS)/func.txt $(TOP_CHECKS)/shift.txt > $@
 
 # ----------------------------------------------------------------------------

@@ -53,7 +53,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set setup_report $::env(CHECK_REPORT).setup
-check_setup -verbose > $setup_report
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $setup_report
 set channel [open $setup_report]
 set warnings [llength [lsearch -all -nocase [split [read $channel] "\n"] *warning*]]
 close $channel
@@ -61,6 +61,30 @@ if {$warnings > 0} {
     check_fault "$mode: check_setup gives $warnings warnings ($setup_report)"
 } else {
     check_pass "$mode: check_setup is clean"
+}
+
+# Inputs without an input delay: only the asynchronous ones that the level
+# names, which carry a set_max_delay instead
+set async_inputs {}
+if {[info exists ::env(CHECK_ASYNC_INPUTS)]} {
+    set async_inputs $::env(CHECK_ASYNC_INPUTS)
+}
+set delay_report $::env(CHECK_REPORT).input_delay
+check_setup -verbose -no_input_delay > $delay_report
+set channel [open $delay_report]
+set undelayed {}
+foreach line [split [read $channel] "\n"] {
+    set word [string trim $line]
+    if {$word ne "" && ![string match -nocase *warning* $word] && [llength $word] == 1} {
+        lappend undelayed $word
+    }
+}
+close $channel
+set stray [lmap port $undelayed {expr {$port in $async_inputs ? [continue] : $port}}]
+if {[llength $stray] > 0} {
+    check_fault "$mode: inputs without input delay: $stray"
+} else {
+    check_pass "$mode: every input has an input delay, or is asynchronous ([llength $undelayed])"
 }
 
 puts $::report [format "INFO %s: worst setup slack %.1f ps, total negative %.1f ps, worst hold slack %.1f ps" \
@@ -81,6 +105,11 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+# Mirrored copies are allowed where the level asks for them, never a turn
+set orients R0
+if {[info exists ::env(CHECK_ORIENTS)]} {
+    set orients $::env(CHECK_ORIENTS)
+}
 set macro_faults 0
 foreach inst $macros {
     set name [$inst getName]
@@ -89,7 +118,7 @@ foreach inst $macros {
         check_fault "$name is [$inst getPlacementStatus], not fixed"
         incr macro_faults
     }
-    if {[$inst getOrient] ne "R0"} {
+    if {[$inst getOrient] ni $orients} {
         check_fault "$name is turned to [$inst getOrient]"
         incr macro_faults
     }
