@@ -25,15 +25,18 @@ load stream out to the partitions, merges the head outputs and hosts the
 register ring node. The engine is built in ASAP7 for 937.5 MHz at the slow
 corner (SS, 0.63 V, 100 C).
 
-The planned sizes are listed below.
+The sizes are listed below. The first estimate was corrected to the
+first synthesis at full size, in which the enabled registers (a flop and
+a multiplexer each, since the kit has no enable flop) and the inverters
+behind the kit's inverting flops take more cells than planned.
 
-=================  =========  ===============  =============================
-Item               Instances  Cells, planned   SRAMs
-=================  =========  ===============  =============================
-``tae_head``       4          26,000 each      4 x ``fakeram_256x128``
-``tae_top`` logic  1          12,000           8 x ``fakeram_256x128``
-Engine                        116,000          24
-=================  =========  ===============  =============================
+=================  =========  ===============  ================  =========================
+Item               Instances  First estimate   First synthesis   SRAMs
+=================  =========  ===============  ================  =========================
+``tae_head``       4          26,000 each      33,400 each       4 x ``fakeram_256x128``
+``tae_top`` logic  1          12,000           19,100            8 x ``fakeram_256x128``
+Engine                        116,000          152,500           24
+=================  =========  ===============  ================  =========================
 
 The lane count ``LANES`` is 16. Only 8 and 16 divide the 32 channels, and
 the throughput target of Section 2.2 holds only at 16.

@@ -73,8 +73,11 @@ module tae_top (
     .scan_en_retimed (scan_en_retimed)
   );
 
-  // Scan chains are stitched in the layout flow
-  assign scan_out = 20'd0;
+  // Scan chains: 0 to 3 in the top group, stitched in the layout flow,
+  // 4 to 19 through the partitions, four each
+  logic [3:0][3:0] head_scan_out;
+
+  assign scan_out = {head_scan_out[3], head_scan_out[2], head_scan_out[1], head_scan_out[0], 4'd0};
 
   // --------------------------------------------------------------------------
   // Register node
@@ -245,8 +248,8 @@ module tae_top (
     .head_busy       (head_busy[0]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en_retimed),
-    .scan_in         (4'd0),
-    .scan_out        ()
+    .scan_in         (scan_in[7:4]),
+    .scan_out        (head_scan_out[0])
   );
 
   tae_head u_head1 (
@@ -268,8 +271,8 @@ module tae_top (
     .head_busy       (head_busy[1]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en_retimed),
-    .scan_in         (4'd0),
-    .scan_out        ()
+    .scan_in         (scan_in[11:8]),
+    .scan_out        (head_scan_out[1])
   );
 
   tae_head u_head2 (
@@ -291,8 +294,8 @@ module tae_top (
     .head_busy       (head_busy[2]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en_retimed),
-    .scan_in         (4'd0),
-    .scan_out        ()
+    .scan_in         (scan_in[15:12]),
+    .scan_out        (head_scan_out[2])
   );
 
   tae_head u_head3 (
@@ -314,8 +317,8 @@ module tae_top (
     .head_busy       (head_busy[3]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en_retimed),
-    .scan_in         (4'd0),
-    .scan_out        ()
+    .scan_in         (scan_in[19:16]),
+    .scan_out        (head_scan_out[3])
   );
 
 endmodule
