@@ -28,33 +28,33 @@ The findings of the first review are listed below.
 =====  ==============================================  =========  ==============================================  ====================================
 Row    Failing case                                    Severity   Fix                                             Cover
 =====  ==============================================  =========  ==============================================  ====================================
-R-01   Query q+2's gate beats overwrite the gate       serious    The output buffer takes the 32 gate values      COVER-GATES
+R-01   Query q+2's gate beats overwrite the gate       serious    The output buffer takes the 32 gate values      ``test=gates``
        buffer while q is still being normalized, so                with the accumulators, sum and max
        every query but the last is gated wrongly
 R-02   Tile 0 of each row filled after the key load    serious    The bias stream runs one tile ahead, also       ``test=workload`` (FIGURE row_cycles)
        pushes the row period to 133,174 (starting)                 across the row boundary
        and 134,198 cycles (ending)
-R-03   A segment of 44 keys after one of 256 is        serious    Every row carries a header on both streams      COVER-MIXED
+R-03   A segment of 44 keys after one of 256 is        serious    Every row carries a header on both streams      ``test=mixed``
        counted with the old settings, so bias beats                with its mode, key count and query count
        land in the wrong head's buffer
-R-04   A ring write of the key count during a row      serious    Row parameters travel in the header; ring       COVER-RINGMID
+R-04   A ring write of the key count during a row      serious    Row parameters travel in the header; ring       ``test=ring``
        wraps the key counter and the row never ends                settings are added to the header by the load
                                                                    ingress
-R-05   An ending-node row of 1, 17 or 250 keys never   serious    The corner turn is written after each head's    COVER-PARTIAL
+R-05   An ending-node row of 1, 17 or 250 keys never   serious    The corner turn is written after each head's    ``test=ending``
        fills the corner-turn buffer, so every head                 last key, with zero bytes for missing keys
        stalls at query 0
-R-06   A stream port completes a handshake on the      serious    ``s_load_tready``, ``s_bias_tready`` and         COVER-CORERESET
+R-06   A stream port completes a handshake on the      serious    ``s_load_tready``, ``s_bias_tready`` and         ``test=core_reset``
        edge after ``rst_n`` falls and the cleared                  ``m_res_tvalid`` fall with the reset
        logic drops the beat
-R-07   The ring cannot refuse a word while its node    moderate   The interface specification states the edges    COVER-RINGRESET
+R-07   The ring cannot refuse a word while its node    moderate   The interface specification states the edges    ``test=ring_reset``
        is in reset, so a word on the first edge                    that are dropped after ``ring_rst_n`` rises
        after release is lost silently
 R-08   The kit's SRAM model ORs writes into the old    serious    The project's own model of the macro with       gate-level runs of every bench run;
        word and gives X after an idle cycle, so the                plain writes, and every read word taken into    ``test=workload`` over two rows
        second row's keys are corrupted in simulation               an enabled register
-R-09   With the address issued six cycles ahead of a   moderate   The bias lead is defined once, in edges from    RTL assertion at the score adder;
-       five-stage path, keys 15, 31 and so on take                 the address register to the byte-select         random bias in every run
-       the next group's byte                                       register, and issued exactly that far ahead
+R-09   With the address issued six cycles ahead of a   moderate   The bias lead is defined once, in edges from    assertions ``bias_word_of_key`` and
+       five-stage path, keys 15, 31 and so on take                 the address register to the byte-select         ``bias_byte_of_key``; random bias
+       the next group's byte                                       register, and issued exactly that far ahead     in every run
 R-10   ``s_load_tuser`` and ``m_res_tuser`` had no     minor      Widths of 4, 1 and 3 bits, with their fields    interface specification, Section 1
        width
 R-11   Eight bias SRAMs in one column (336 um) did     serious    Tall partitions with each head's pair of bias   floorplan check (macro places,
@@ -74,11 +74,11 @@ The findings of the second review are listed below.
 =====  ==============================================  =========  ==============================================  ====================================
 Row    Failing case                                    Severity   Fix                                             Cover
 =====  ==============================================  =========  ==============================================  ====================================
-R-15   With a slow result sink, head 0 finishes a      serious    ``bias_tile_valid`` is kept per head. It drops  COVER-SLOWSINK
+R-15   With a slow result sink, head 0 finishes a      serious    ``bias_tile_valid`` is kept per head. It drops  ``test=slow_sink``
        tile while head 3 is still on it, starts the                on the head's ``bias_tile_done`` and rises
        next tile before the swap and reads the old                 again only after the swap
        tile's words
-R-16   Back-to-back rows need not leave all heads      serious    The load ingress writes the current settings    COVER-RINGMID
+R-16   Back-to-back rows need not leave all heads      serious    The load ingress writes the current settings    ``test=ring``
        idle together, so a setting that waits for                  into every header that it forwards, and the
        idle can be held off for as long as traffic                 idle condition is removed
        lasts

@@ -15,37 +15,37 @@ rules: a beat transfers on a rising edge of ``clk`` at which ``tvalid`` and
 ``tready`` are both 1, and a source holds a beat unchanged until it
 transfers.
 
-==================  =====  =====  ===========  =======================================
-Port                Dir    Bits   Clock        Function
-==================  =====  =====  ===========  =======================================
-``clk``             in     1                   core clock, 937.5 MHz
-``rst_n``           in     1      async        core reset, active low
-``s_load_tdata``    in     512    ``clk``      query, key, value, gate and header data
-``s_load_tuser``    in     4      ``clk``      beat kind [2:0], head pair [3]
-``s_load_tlast``    in     1      ``clk``      last beat of a row
+==================  =====  =====  =============  =======================================
+Port                Dir    Bits   Clock          Function
+==================  =====  =====  =============  =======================================
+``clk``             in     1                     core clock, 937.5 MHz
+``rst_n``           in     1      async          core reset, active low
+``s_load_tdata``    in     512    ``clk``        query, key, value, gate and header data
+``s_load_tuser``    in     4      ``clk``        beat kind [2:0], head pair [3]
+``s_load_tlast``    in     1      ``clk``        last beat of a row
 ``s_load_tvalid``   in     1      ``clk``
 ``s_load_tready``   out    1      ``clk``
-``s_bias_tdata``    in     128    ``clk``      bias bytes and header
-``s_bias_tuser``    in     1      ``clk``      1 on the header beat
-``s_bias_tlast``    in     1      ``clk``      last beat of a row
+``s_bias_tdata``    in     128    ``clk``        bias bytes and header
+``s_bias_tuser``    in     1      ``clk``        1 on the header beat
+``s_bias_tlast``    in     1      ``clk``        last beat of a row
 ``s_bias_tvalid``   in     1      ``clk``
 ``s_bias_tready``   out    1      ``clk``
-``m_res_tdata``     out    128    ``clk``      results
-``m_res_tuser``     out    3      ``clk``      head [1:0], statistics beat [2]
-``m_res_tlast``     out    1      ``clk``      last beat of a head's result
+``m_res_tdata``     out    128    ``clk``        results
+``m_res_tuser``     out    3      ``clk``        head [1:0], statistics beat [2]
+``m_res_tlast``     out    1      ``clk``        last beat of a head's result
 ``m_res_tvalid``    out    1      ``clk``
 ``m_res_tready``    in     1      ``clk``
-``ring_clk``        in     1                   register ring clock, 100 MHz
-``ring_rst_n``      in     1      async        ring reset, active low
-``ring_in``         in     16     ``ring_clk`` ring words from the previous node
-``ring_out``        out    16     ``ring_clk`` ring words to the next node
-``scan_clk_top``    in     1                   shift clock of the top group
-``scan_clk_h0..3``  in     1 x 4               shift clocks of partitions 0 to 3
-``scan_mode``       in     1      static       1 in scan test
-``scan_en``         in     1      scan clocks  1 while shifting
-``scan_in``         in     20     scan clocks  chain inputs
-``scan_out``        out    20     scan clocks  chain outputs
-==================  =====  =====  ===========  =======================================
+``ring_clk``        in     1                     register ring clock, 100 MHz
+``ring_rst_n``      in     1      async          ring reset, active low
+``ring_in``         in     16     ``ring_clk``   ring words from the previous node
+``ring_out``        out    16     ``ring_clk``   ring words to the next node
+``scan_clk_top``    in     1                     shift clock of the top group
+``scan_clk_h0..3``  in     1 x 4                 shift clocks of partitions 0 to 3
+``scan_mode``       in     1      static         1 in scan test
+``scan_en``         in     1      scan clocks    1 while shifting
+``scan_in``         in     20     scan clocks    chain inputs
+``scan_out``        out    20     scan clocks    chain outputs
+==================  =====  =====  =============  =======================================
 
 In function ``scan_mode`` and ``scan_en`` are 0 and ``scan_in`` is ignored.
 
@@ -129,12 +129,12 @@ header of the same row. The tiles of the row follow. Tile ``t`` holds
 queries ``16t`` to ``16t + nqt - 1``, with ``nqt = min(16, nq - 16t)``.
 With ``ng = ceil(nk / 16)`` key groups, the beats of a tile are:
 
-==============  ====================================================  ============
-Mode            Beats, outer loop first                               Byte i of a beat
-==============  ====================================================  ============
+==============  ======================================================  ================
+Mode            Beats, outer loop first                                 Byte i of a beat
+==============  ======================================================  ================
 starting node   head 0 to 3, query 0 to nqt - 1, key group 0 to ng - 1  key 16 kg + i
-ending node     head 0 to 3, key 0 to nk - 1                          query 16t + i
-==============  ====================================================  ============
+ending node     head 0 to 3, key 0 to nk - 1                            query 16t + i
+==============  ======================================================  ================
 
 Byte ``i`` is ``s_bias_tdata[8i+7:8i]``. Bytes for keys at or above the
 key count, or queries at or above the query count, are stored or dropped

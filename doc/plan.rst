@@ -78,16 +78,16 @@ never inside a row.
 With 16 lanes a partition consumes one key every two cycles (channels 0 to
 15, then 16 to 31). The budget of a 256-residue row is derived below.
 
-=====================================  ===========  =========================
-Part of the row period                 Cycles       Note
-=====================================  ===========  =========================
+=====================================  ==============  =========================
+Part of the row period                 Cycles          Note
+=====================================  ==============  =========================
 Queries, 256 x 256 keys x 2 cycles     131,072
-Key and value load, 256 keys x 4       1,024        one load beat a cycle
+Key and value load, 256 keys x 4       1,024           one load beat a cycle
 First query's four beats               4
-Pipeline fill, issue to result copy    about 20     Section 2.5
+Pipeline fill, issue to result copy    about 20        Section 2.5
 Row period, planned                    about 132,120
-Target                                 133,000      ``bench_row_cycles``
-=====================================  ===========  =========================
+Target                                 133,000         ``bench_row_cycles``
+=====================================  ==============  =========================
 
 The margin of about 880 cycles allows no idle cycle between queries. The
 query and gate registers are therefore double-buffered, and the next
@@ -139,15 +139,15 @@ overflow. No result is saturated inside the loop.
 
 At the end of a query the output unit computes, for every channel:
 
-=================  =================================================  ===============
-Quantity           Definition                                         Format
-=================  =================================================  ===============
-reciprocal         R = floor(2^40 / l)                                27-bit unsigned
-normalized         o[c] = sat16((acc[c] * R) >>> 32)                  16-bit signed, 8 fraction bits
+=================  ===================================================  ===============
+Quantity           Definition                                           Format
+=================  ===================================================  ===============
+reciprocal         R = floor(2^40 / l)                                  27-bit unsigned
+normalized         o[c] = sat16((acc[c] * R) >>> 32)                    16-bit signed, 8 fraction bits
 gate               G(g) = min(round(32768 / (1 + e^(-g / 16))), 32767)  15-bit unsigned
-gated output       y[c] = (o[c] * G(g[c])) >>> 15, gate enabled       16-bit signed, 8 fraction bits
+gated output       y[c] = (o[c] * G(g[c])) >>> 15, gate enabled         16-bit signed, 8 fraction bits
                    y[c] = o[c], gate disabled
-=================  =================================================  ===============
+=================  ===================================================  ===============
 
 ``sat16`` clamps to -32768 to 32767. ``G`` is rounded half up. A result
 carries ``y[0..31]``, the final ``m`` and the final ``l``. The real weight
