@@ -78,7 +78,8 @@
   "spec": "doc/plan.rst",
   "model": "model/tae_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tae_head"
   ],
   "platform": "asap7",
   "flow": {
