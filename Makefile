@@ -37,8 +37,8 @@ CI_JOBS ?= 8
 
 .PHONY: ci top-early
 
-top-early: $(TOP_RESULTS)/3_place.def
-	signoff run signoff/tae_top.toml --early $<
+top-early: $(TOP_RESULTS)/3_place.def head-views
+	signoff run signoff/tae_top.toml --early $(TOP_RESULTS)/3_place.def
 
 ci:
 	scripts/ci_steps.sh \
