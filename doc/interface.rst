@@ -113,7 +113,11 @@ others     ignored
 Key and value beats of a row are accepted only after the previous row's
 last query has made its last read of the key and value SRAMs of every head
 of the pair. A row header is accepted while the previous row's queries are
-still running or waiting in their slots, and it waits for no query slot. Query and gate beats are accepted while a query slot of both
+still running or waiting in their slots, and it waits for no query slot.
+These rules describe acceptance by the partitions. The load ingress holds
+up to four beats ahead of them (two in its skid buffer and one in each
+pair's fan-out register), so ``s_load`` may take that many beats before a
+partition can. Query and gate beats are accepted while a query slot of both
 heads of the pair is free (two slots per head). Within these limits the
 load ingress accepts one beat a cycle.
 
@@ -144,8 +148,10 @@ mismatch sets the bias framing error bit of ``STATUS``.
 In ending-node mode the corner-turn buffer writes 16 words after every 16
 keys of a head, and after the head's last key, with zero bytes for missing
 keys. While it writes, ``s_bias_tready`` is 0, so the stream runs at half
-rate. A tile of 256 keys is then accepted in at most 2,048 cycles when the
-source offers a beat in every cycle and the fill buffers are free.
+rate. A tile of 256 keys is then accepted in at most 2,048 cycles, counted
+from the transfer of its first beat to that of its last, both included,
+when the source offers a beat in every cycle and the fill buffers are
+free.
 
 3.2 Tile buffers
 ----------------

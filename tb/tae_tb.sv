@@ -625,10 +625,33 @@ module tae_tb;
   endtask
 
   task automatic test_ending();
+    int     beats_before;
+    longint first_cycle;
+    longint tile_cycles;
+
     push_row(new_row(1, 1, 3));
     push_row(new_row(1, 16, 2));
     push_row(new_row(1, 17, 19));
     push_row(new_row(1, 250, 2));
+    wait_idle();
+    check_counters();
+
+    // Ending-node tile rate
+    // Taken on the first tile after a core reset, when both fill buffers are
+    // free, with the bias source offering a beat in every cycle. The count
+    // includes the first and the last tile beat.
+    quiet_core_reset();
+    beats_before = u_score.bias_beats;
+    push_row(new_row(1, 256, 2));
+    while (u_score.bias_beats < beats_before + 2)
+      next_cycle();
+    first_cycle = cycle;
+    while (u_score.bias_beats < beats_before + 1 + HEADS * 256)
+      next_cycle();
+    tile_cycles = cycle - first_cycle + 1;
+    $display("ending-node tile of 256 keys: %0d cycles", tile_cycles);
+    if (tile_cycles > 2048)
+      fail($sformatf("an ending-node tile of 256 keys took %0d cycles, limit 2048", tile_cycles));
     wait_idle();
     check_counters();
   endtask
@@ -899,6 +922,28 @@ module tae_tb;
     write_settings(1'b1, 16'h1000, 8'h40);
     wait_idle();
     check_counters();
+
+    // Busy in mid-query
+    // The read falls about 100 cycles into the first query of a 256-key row,
+    // which runs 512 cycles, so the result merge holds nothing and only the
+    // heads can set busy.
+    begin
+      int load_before;
+      int results_before;
+      load_before = u_score.load_beats;
+      push_row(new_row(0, 256, 2));
+      while (u_score.load_beats < load_before + 1 + 4 * 256 + 4)
+        next_cycle();
+      repeat (100) next_cycle();
+      results_before = u_score.beats_checked;
+      u_ring.read(REG_STATUS, status);
+      if (u_score.beats_checked != results_before)
+        fail("a result beat left during the mid-query STATUS read");
+      if (status !== 16'h0001)
+        fail($sformatf("STATUS reads %h in mid-query", status));
+      wait_idle();
+      check_counters();
+    end
 
     // Framing errors are flagged and change nothing else
     begin
