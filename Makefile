@@ -15,6 +15,12 @@ include tools/flow.mk
 -include flow/head.mk
 -include flow/top.mk
 
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+
+-include $(wildcard scripts/checks_*.mk)
+
 .PHONY: all model-vectors model-selftest bench lint clean-build
 
 all: handoff

@@ -338,7 +338,8 @@ phase to an earlier one, so the receiving group samples before the sending
 group shifts, and such a crossing is timed as an ordinary path. Scan enable
 is retimed once in the top group and once in each partition, on that
 group's own clock. The SRAM chip enables are forced low while ``scan_mode``
-is 1, and every clock gate takes ``scan_en`` on its test enable.
+is 1, and every clock gate takes the group's retimed ``scan_en`` on its
+test enable.
 
 3.4 Clock gating
 ----------------

@@ -49,8 +49,11 @@ load_ff = 10
 # Scan
 # ----------------------------------------------------------------------------
 
+# The scan enable reaches the flops through its retiming flop, whose first
+# state a comparison from scan_en alone would leave free, so the flops'
+# own enable pins are held too.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "SDFH*/SE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"

@@ -141,10 +141,21 @@ module result_merge (
   always_ff @(posedge merge_clk) begin
     if (out_free & next_valid) begin
       out_data <= next_data;
+    end else if (out_free & capture_valid) begin
+      out_data <= capture_data;
+    end
+  end
+
+  // The side-band bits drive m_res_tlast and m_res_tuser, so they sit on
+  // the free clock with a reset and are never unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_head <= 2'd0;
+    end else if (out_free & next_valid) begin
       out_last <= next_last;
       out_head <= next_head;
     end else if (out_free & capture_valid) begin
-      out_data <= capture_data;
       out_last <= capture_last;
       out_head <= capture_head;
     end
