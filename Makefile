@@ -58,3 +58,31 @@ ci:
 	  "top-early|$(MAKE) top-early" \
 	  "floorplan|$(MAKE) top-floorplan-check floorplan-check" \
 	  "floorplan-bad-input|$(MAKE) floorplan-check-bad"
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels, from a clean checkout to GDS
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-head signoff-top own-checks
+
+signoff: signoff-head signoff-top own-checks
+
+signoff-head: head-final head-views
+	signoff run signoff/tae_head.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-head top-final
+	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS)
+
+# The project's own checks; every one runs even when one before it fails
+own-checks: head-final top-final
+	scripts/ci_steps.sh \
+	  "scan-shift|$(MAKE) scan-shift" \
+	  "reset-xcheck|$(MAKE) reset-xcheck reset-xcheck-top" \
+	  "flat-timing|$(MAKE) flat-timing" \
+	  "clock-levels|$(MAKE) clock-levels" \
+	  "vt-share|$(MAKE) vt-share" \
+	  "idle-power|$(MAKE) idle-power" \
+	  "ir-drop|$(MAKE) ir-drop" \
+	  "floorplan|$(MAKE) top-floorplan-check floorplan-check"

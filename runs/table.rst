@@ -25,4 +25,5 @@ R6   d41bdf5  tae_head  final (routed)       +14.2     0         +5.8       7 tr
 R7   247f89c  tae_top   detailed placement   -50.7     -50.7     +3.3       0.099     \-   3,281       top-placement.rst
 R8   7bc8bdb  engine    mutants              \-        \-        \-         \-        \-   \-          mutants.rst
 R9   1533946  tae_head  sign-off, whole run  +21.3     0         +5.2       \-        0    5,783       head-layout.rst
+R10  207f7d3  tae_head  sign-off, recorded   +21.3     0         +5.2       \-        0    5,783       head-signoff.rst
 ===  =======  ========  ===================  ========  ========  =========  ========  ===  ==========  ===================
