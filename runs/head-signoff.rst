@@ -7,8 +7,7 @@
 R10: partition sign-off, recorded
 ==================================
 
-The whole sign-off run of ``tae_head`` at commit 1533946 plus the held
-scan enable pins (``signoff run signoff/tae_head.toml -j 4 --record``, 35
+The whole sign-off run of ``tae_head`` at commit 207f7d3 (``signoff run signoff/tae_head.toml -j 4 --record``, 35
 minutes on 4 cores) passed every check. Its figures were written to
 ``runs/signoff.csv``. The check's verdict lines are given below.
 
