@@ -1,0 +1,65 @@
+.. ============================================================================
+.. power-ir.rst
+.. Idle power and static IR drop of both modes
+.. ============================================================================
+
+===================================
+R13: idle power and static IR drop
+===================================
+
+The workload ran on the top's final netlist with the four partition
+finals inside it, and passed with the same windows as on the RTL (peak
+169,364.7 to 178,096.4 ns, idle 284,454.4 to 287,652.4 ns). Each window's
+activity was recorded in a run of its own and read onto the pins, and
+power was computed at the typical corner with each level's parasitics.
+The simulation has no cell delays, so glitch power is left out.
+
+Idle power
+==========
+
+==============  ========  ========  ==========
+Level           Peak mW   Idle mW   Idle share
+==============  ========  ========  ==========
+each partition  18.2      3.19      17.5%
+top cells       7.22      6.74      93.4%
+engine          80.2      19.5      24.3%
+==============  ========  ========  ==========
+
+The engine misses the 15% target. While idle, 1,769 of 6,310 flops in
+each partition and 3,907 of 6,093 in the top stay clocked, because the
+load interfaces, the load ingress and its fan-out registers are on free
+clocks as the plan places them. Their clock pins and the free clock trees
+are almost all of the idle power. The fix is clock gates on those
+registers, enabled by the stream's valid, which is an RTL change for the
+next round.
+
+Static IR drop
+==============
+
+Instance power of the peak window, scaled by 1.25, was applied with
+SRAMs at 7 mW while enabled in the window and 0.3 mW otherwise (all idle
+in shift). The partition is fed at the top's M6-to-M7 vias over each copy
+(288 a rail), and the top at its bumps on the 50 um grid (18 VDD and 17
+VSS, each a pad of source points on its M9 straps). The shift case ran
+the engine with the staggered scan clocks and random chain data. Drops
+are the worst pin of each rail at 0.70 V, and the two levels are added.
+
+======  ====  ==================  ==================  ============  ======
+Mode    Rail  Partition           Top                 Sum, 1.25 x   Limit
+======  ====  ==================  ==================  ============  ======
+func    VDD   4.97 mV, 0.710%     13.00 mV, 1.857%    2.567%        3%
+func    VSS   4.14 mV, 0.592%     12.81 mV, 1.830%    2.421%        3%
+shift   VDD   0.53 mV, 0.076%     2.50 mV, 0.358%     0.434%        3%
+shift   VSS   0.47 mV, 0.067%     1.97 mV, 0.282%     0.349%        3%
+======  ====  ==================  ==================  ============  ======
+
+Both modes meet 3% per rail at 1.25 times peak. At the peak power itself
+the partition's VDD drop is 0.568%, over its 0.5% share, at 11 of 80,955
+pins, all clock leaf buffers near x = 57 um, seven of them in the top row
+above the last M6 pair. The top's share (1.486% VDD, 1.464% VSS) is met.
+The engine draws 248 mW at peak in function and 24.2 mW in shift. The
+SRAM figures are the specification's assumption, so every IR figure is
+an estimate. The simulated top netlist was the 10:05 final and the
+analysis read the 10:19 final, which differs by about 220 buffers, so the
+figures need a rerun on the top's next final. Current density and an SS
+IR figure were not analysed.
