@@ -68,3 +68,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold repair pads only endpoints that miss. Without it the top's repair
+# padded ends that already met: about 14,200 hold buffers against 3,850.
+export HOLD_REPAIR_ARGS := -hold_missed_only
