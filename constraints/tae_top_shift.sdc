@@ -25,6 +25,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # capture paths are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The functional clocks stand still in shift. Without this the timer checks
+# each clock multiplexer's functional input as a gate on the scan clock.
+set_case_analysis 0 [get_ports {clk ring_clk}]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Top stages from RTL to placement
+# Top stages from RTL to the final layout
 # ============================================================================
 
 include flow/common/kit.mk
@@ -15,6 +15,7 @@ TOP_CONFIG    := flow/tae_top/config.mk
 TOP_NETLIST   := $(TOP_BUILD)/synth/tae_top.v
 TOP_STAMPS    := $(TOP_BUILD)/stamps
 TOP_CHECKS    := $(TOP_BUILD)/checks
+TOP_FINAL     := $(TOP_BUILD)/final
 TOP_WORK      := $(abspath $(TOP_BUILD)/orfs)
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/tae_top/base
 TOP_LOGS      := $(TOP_WORK)/logs/asap7/tae_top/base
@@ -27,6 +28,7 @@ HEAD_LEF      ?= $(HEAD_RESULTS)/tae_head.lef
 HEAD_LIB_SLOW ?= $(HEAD_RESULTS)/tae_head_slow.lib
 HEAD_LIB_FAST ?= $(HEAD_RESULTS)/tae_head_fast.lib
 HEAD_VIEWS    := $(HEAD_LEF) $(HEAD_LIB_SLOW) $(HEAD_LIB_FAST)
+HEAD_GDS      ?= $(abspath build/tae_head/final/tae_head.gds)
 
 # The layout flow takes the netlist from synthesis as its own, so its two
 # synthesis outputs are marked old and never remade.
@@ -36,19 +38,25 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
                 TOP_NETLIST=$(abspath $(TOP_NETLIST)) HEAD_LEF=$(abspath $(HEAD_LEF)) \
                 HEAD_LIB_SLOW=$(abspath $(HEAD_LIB_SLOW)) HEAD_LIB_FAST=$(abspath $(HEAD_LIB_FAST)) \
+                HEAD_GDS=$(abspath $(HEAD_GDS)) \
                 -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # LEFs that the floorplan check reads
 CHECK_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: top-synth top-floorplan top-place top-check top-bumps top-floorplan-check \
-        floorplan-check floorplan-check-bad top-clean
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final \
+        top-bumps top-floorplan-check floorplan-check floorplan-check-bad top-clean
 
 top-synth:           $(TOP_NETLIST)
 top-floorplan:       $(TOP_RESULTS)/2_floorplan.odb
 top-place:           $(TOP_RESULTS)/3_place.odb
 top-check:           $(TOP_CHECKS)/pass
+top-cts:             $(TOP_RESULTS)/4_cts.odb
+top-grt:             $(TOP_RESULTS)/5_1_grt.odb
+top-route:           $(TOP_RESULTS)/5_route.odb
+top-final:           $(TOP_FINAL)/tae_top.def $(TOP_FINAL)/tae_top.gds $(TOP_FINAL)/tae_top.v \
+                     $(TOP_FINAL)/tae_top.spef
 top-bumps:           $(TOP_BUILD)/power_sources.toml
 top-floorplan-check: $(FLOORPLAN_CHECKS)/tae_top.txt
 floorplan-check:     $(FLOORPLAN_CHECKS)/tae_head.txt
@@ -83,7 +91,8 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(HEAD_LIB_SLOW)
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(HEAD_VIEWS) \
                         flow/tae_top/outline.tcl flow/tae_top/macro_place.tcl \
                         flow/tae_top/pdn.tcl flow/tae_top/bump_grid.tcl \
-                        flow/tae_top/layer_rc.tcl flow/common/kit.mk
+                        flow/tae_top/layer_rc.tcl flow/tae_top/post_floorplan.tcl \
+                        flow/common/scan_swap.tcl flow/common/kit.mk
 
 $(TOP_STAMPS)/floorplan: FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(OPENROAD_EXE) $(FLOW_HOME))
@@ -96,11 +105,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_NETLIST) $(HEAD_VI
 	@sed -n '/^Outline of/,/used after growth/p' $(TOP_LOGS)/2_1_floorplan.log
 
 # ----------------------------------------------------------------------------
-# Placement: pins, global placement, repair and legal placement
+# Placement: pins, global placement, scan chains, repair and legal placement
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/place: FORCE
-	$(call content_stamp,$@,$(TOP_CONFIG) flow/tae_top/pins.tcl,)
+	$(call content_stamp,$@,$(TOP_CONFIG) flow/tae_top/pins.tcl flow/tae_top/post_global_place.tcl \
+	    flow/common/scan_stitch.tcl,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_FLOW_MAKE) do-place
@@ -127,6 +137,40 @@ $(TOP_CHECKS)/pass: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/
 	@cat $(TOP_CHECKS)/func.txt $(TOP_CHECKS)/shift.txt > $@
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/cts: FORCE
+	$(call content_stamp,$@,$(TOP_CONFIG) $(TOP_SDC) flow/tae_top/pre_cts.tcl flow/tae_top/post_cts.tcl,)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_FLOW_MAKE) do-cts
+
+$(TOP_STAMPS)/route: FORCE
+	$(call content_stamp,$@,$(TOP_CONFIG) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/tae_top/post_global_route.tcl \
+	    flow/tae_top/shift_hold.tcl,)
+
+# Global routing alone, to judge congestion and timing before the router.
+# Hold is then repaired in shift as well.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
+	$(TOP_FLOW_MAKE) do-grt
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/tae_top/shift_hold.tcl) RUN_LOG_NAME_STEM=5_1_grt_shift
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final layout, with the partitions' GDS merged in
+# ----------------------------------------------------------------------------
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(HEAD_GDS)
+	$(TOP_FLOW_MAKE) do-finish do-gds
+
+$(TOP_FINAL)/tae_top.%: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.$* $@
+
+# ----------------------------------------------------------------------------
 # Bump feed points for sign-off
 # ----------------------------------------------------------------------------
 
@@ -149,7 +193,7 @@ $(FLOORPLAN_CHECKS)/tae_head.def: $(HEAD_RESULTS)/3_place.odb
 	$(HEAD_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 	    ODB_FILE=$< DEF_FILE=$(abspath $@)
 
-# The partition's chains are stitched in its placement, the top's not yet.
+# Both levels' chains are stitched in their placement.
 $(FLOORPLAN_CHECKS)/tae_head.txt: $(FLOORPLAN_CHECKS)/tae_head.def scripts/check_floorplan.py flow/tae_head/config.mk
 	$(PYTHON) scripts/check_floorplan.py --partition $< --chains \
 	    $(addprefix --lef ,$(CHECK_LEFS)) > $@.new; status=$$?; cat $@.new; \
@@ -157,7 +201,7 @@ $(FLOORPLAN_CHECKS)/tae_head.txt: $(FLOORPLAN_CHECKS)/tae_head.def scripts/check
 
 $(FLOORPLAN_CHECKS)/tae_top.txt: $(FLOORPLAN_CHECKS)/tae_top.def $(FLOORPLAN_CHECKS)/tae_head.def $(HEAD_LEF) \
                                  scripts/check_floorplan.py $(TOP_CONFIG) flow/tae_head/config.mk
-	$(PYTHON) scripts/check_floorplan.py --top $< --partition $(FLOORPLAN_CHECKS)/tae_head.def \
+	$(PYTHON) scripts/check_floorplan.py --top $< --partition $(FLOORPLAN_CHECKS)/tae_head.def --chains \
 	    $(addprefix --lef ,$(CHECK_LEFS) $(HEAD_LEF)) > $@.new; status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit $$status; fi
 

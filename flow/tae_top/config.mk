@@ -3,8 +3,9 @@
 # Layout settings of the engine top
 # ============================================================================
 
-export TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
-PROJECT_ROOT    := $(abspath $(TOP_FLOW)/../..)
+export TOP_FLOW    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT       := $(abspath $(TOP_FLOW)/../..)
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = tae_top
@@ -14,9 +15,16 @@ export DESIGN_NICKNAME = tae_top
 # Netlist, constraints and macros
 # ----------------------------------------------------------------------------
 
-# The netlist and the partition's views are passed in by make (flow/top.mk).
+# The netlist and the partition's views and GDS are passed in by make
+# (flow/top.mk).
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/tae_top.sdc
+
+# The stock flow unsets SDC_FILE after the tree, where post_cts.tcl reads
+# the constraints again. shift_hold.tcl times both modes for hold repair
+# after global routing.
+export TOP_SDC_FILE        = $(SDC_FILE)
+export TOP_SHIFT_SDC_FILE  = $(PROJECT_ROOT)/constraints/tae_top_shift.sdc
 
 # LVT first, so that flops, clock gates and clock buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -28,6 +36,7 @@ SRAM_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(HEAD_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB_FILE) $(HEAD_LIB_SLOW)
+export ADDITIONAL_GDS  = $(HEAD_GDS)
 
 # Repair at the slow and the fast corner, each with its partition view
 export CORNER         = WC
@@ -49,6 +58,9 @@ export TOP_CHANNEL_MAX   = 12.0
 export TOP_UTILIZATION   = 0.45
 export TOP_CORE_MARGIN   = 1.08
 export TOP_CELL_GROWTH   = 1.25
+
+# Every top flop but the scan enable register becomes a scan flop.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 
 # Rows stop one keep-out short of every macro, and macro_place.tcl puts a
 # hard blockage over each keep-out. The macro placer gets no halo, because
@@ -86,3 +98,46 @@ export IO_PLACER_V          = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 export PLACE_DENSITY = 0.50
+
+# Chains 0 to 3 of the top group, from scan_in[3:0] to scan_out[3:0]. The
+# partitions own chains 4 to 19.
+export SCAN_CHAINS           = 4
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# ps. Hold at FF read up to 7 ps worse once routed and extracted at each
+# corner than on the global routes, so the top keeps 10 where the
+# partition keeps 5.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# Further options of hold repair come from the tool include (tools/flow.mk)
+# as HOLD_REPAIR_ARGS.
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree balances the top's registers against the partitions' flops, so
+# its trunk runs the length of the spine to the southern partitions' clock
+# pins. SLVT buffers take about 40 ps off that trunk.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The stock design repair after global routing gave every net into or over
+# a partition sharper edges, which no limit asks for: 9,400 buffers and
+# then 6,000 hold buffers on the first run. It is left out, and
+# post_global_route.tcl repairs setup and hold alone. shift_hold.tcl then
+# repairs hold with both modes timed.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_global_route.tcl
