@@ -23,6 +23,15 @@ set_case_analysis 0 [get_ports scan_en]
 # The scan clocks stand still in function mode.
 set_case_analysis 0 [get_ports {scan_clk_top scan_clk_h*}]
 
+# The retimed scan enable is 0 from the first cycle of function mode, so
+# every scan flop takes D. Holding the flops' own enable pins keeps the
+# timer and the crossing search off the chain links, which carry no data
+# in this mode. Before the scan swap there are no such flops.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+    set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
@@ -102,12 +111,15 @@ set_input_delay  {*}$ring -min 0    [get_ports ring_in*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0    [get_ports ring_out*]
 
-# The chains carry no data in function mode, but their ports stay timed
-# against clk with the load stream's budget, so that every port is
-# constrained.
+# The chains carry no data in function mode, where every scan flop takes
+# D. The chain inputs are therefore static there and keep only a bound of
+# one period with no hold check, so that the hold delay which shift mode
+# needs on them (the partitions' flops are clocked about 480 ps after the
+# scan clock port) costs no function-mode slack. The chain outputs stay
+# timed against clk with the load stream's budget.
 set scan_in  [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
-set_input_delay  {*}$core -max 430 $scan_in
-set_input_delay  {*}$core -min 0   $scan_in
+set_max_delay 1066.6 -ignore_clock_latency -from $scan_in
+set_false_path -hold -from $scan_in
 set_output_delay {*}$core -max 430 $scan_out
 set_output_delay {*}$core -min 0   $scan_out

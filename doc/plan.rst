@@ -10,6 +10,9 @@ Ionian-TAE specification
 1 Design
 ========
 
+The RTL is frozen at commit 207f7d3. A later change of the RTL needs a
+reason from a report, a review or a failing test.
+
 Ionian-TAE is the triangle attention engine of a protein-structure
 accelerator. It computes gated triangle attention over one row of a pair
 map at a time, for four heads of 32 channels, around the starting node or,

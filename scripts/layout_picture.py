@@ -1,39 +1,38 @@
 # ============================================================================
 # layout_picture.py
-# Renders a DEF floorplan to a small PNG with KLayout
+# Renders the top GDS to the README's small PNG
 # ============================================================================
 
-import glob
 import os
 
 import pya
 
-platform = os.environ["PLATFORM_DIR"]
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = ([platform + "/lef/asap7_tech_1x_201209.lef"]
-                    + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-                    + [platform + "/lef/fakeram_256x128.lef"]
-                    + os.environ.get("PICTURE_LEFS", "").split())
-config.produce_cell_outlines = True
-config.read_lef_with_def = False
+# Routing layers of the kit's GDS map and their colours
+LAYERS = {
+    40: 0x2060c0,
+    50: 0x20a040,
+    60: 0xc06020,
+    70: 0xa020a0,
+}
 
 view = pya.LayoutView()
-view.load_layout(os.environ["PICTURE_DEF"], options, True)
+view.load_layout(os.environ["PICTURE_GDS"], True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 
-# Cell and macro outlines only, so the floorplan reads at a small size
+# M4 to M7 only: M1 to M3 hide the floorplan, and M8 and M9 cover the die
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
-    outline = "OUTLINE" in node.source.upper() or node.source_layer == 0 and node.source_datatype == 0
-    node.visible = outline
-    node.fill_color = 0x3060c0
-    node.frame_color = 0x203060
+    node.visible = node.source_layer in LAYERS and node.source_datatype == 0
+    if node.visible:
+        node.fill_color = LAYERS[node.source_layer]
+        node.frame_color = LAYERS[node.source_layer]
+        node.dither_pattern = 1
     view.set_layer_properties(layers, node)
     layers.next()
 
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], int(os.environ.get("PICTURE_WIDTH", "480")),
-                int(os.environ.get("PICTURE_HEIGHT", "640")))
+view.save_image(os.environ["PICTURE_PNG"], 360, 480)

@@ -7,6 +7,12 @@ include = "signoff/tae_top.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The five scan clocks come from one tester at fixed phases
+related_clocks = [["scan_clk_top", "scan_clk_h0"], ["scan_clk_top", "scan_clk_h1"],
+                  ["scan_clk_top", "scan_clk_h2"], ["scan_clk_top", "scan_clk_h3"],
+                  ["scan_clk_h0", "scan_clk_h1"], ["scan_clk_h1", "scan_clk_h2"],
+                  ["scan_clk_h2", "scan_clk_h3"]]
+
 [files]
 synth = "build/tae_top/synth/tae_top.v"
 def   = "build/tae_top/final/tae_top.def"
@@ -50,6 +56,36 @@ hold   = { scan_en = 0, "SDFH*/SE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Asynchronous and static inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asserted at any time and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "chain data, which no flop takes in function mode, where every scan flop takes D"
+
+# Settings handshake and status between the ring and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_node.request_core", "u_reg_node.acknowledge", "u_reg_node.changed"]
+reason = "request, acknowledge and change toggles of the settings handshake, one two-stage synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_node.shadow"]
+reason = "settings held in the ring domain from the request until the request falls, taken in the core domain when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_node.status_core", "u_reg_node.rows_gray_core"]
+reason = "status levels, and the row count in Gray code, one two-stage synchronizer a bit"
 
 # ----------------------------------------------------------------------------
 # Power window of the workload run
