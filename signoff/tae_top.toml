@@ -66,11 +66,6 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asserted at any time and released through a two-stage synchronizer in its own domain"
 
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-reason = "chain data, which no flop takes in function mode, where every scan flop takes D"
-
 # Settings handshake and status between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"

@@ -80,7 +80,18 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-set stray [lmap port $undelayed {expr {$port in $async_inputs ? [continue] : $port}}]
+set stray {}
+foreach port $undelayed {
+    set listed 0
+    foreach pattern $async_inputs {
+        if {[string match $pattern $port]} {
+            set listed 1
+        }
+    }
+    if {!$listed} {
+        lappend stray $port
+    }
+}
 if {[llength $stray] > 0} {
     check_fault "$mode: inputs without input delay: $stray"
 } else {
