@@ -13,20 +13,22 @@ specification's uncertainty, with ideal clocks before the tree and
 propagated clocks after it. Areas are standard-cell areas without the
 SRAMs. A dash marks a figure that the stage does not give.
 
-===  =======  ========  =========================  ========  ========  =========  ========  ===  ==========  ===================
-Run  Commit   Level     Stage reached              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  =======  ========  =========================  ========  ========  =========  ========  ===  ==========  ===================
-R1   1b38507  tae_head  synthesis                  \-        \-        \-         \-        \-   4,802       first-synthesis.rst
-R2   1b38507  tae_top   synthesis                  \-        \-        \-         \-        \-   2,890       first-synthesis.rst
-R3   1b38507  engine    bench, workload            \-        \-        \-         \-        \-   \-          row-period.rst
-R4   98981ce  engine    bench, workload            \-        \-        \-         \-        \-   \-          row-period.rst
-R5   d41bdf5  tae_head  detailed placement         +2.1      0         -0.8       0.100     \-   5,469       head-layout.rst
-R6   d41bdf5  tae_head  final (routed)             +14.2     0         +5.8       7 tracks  0    \-          head-layout.rst
-R7   247f89c  tae_top   detailed placement         -50.7     -50.7     +3.3       0.099     \-   3,281       top-placement.rst
-R8   7bc8bdb  engine    mutants                    \-        \-        \-         \-        \-   \-          mutants.rst
-R9   1533946  tae_head  sign-off, whole run        +21.3     0         +5.2       \-        0    5,783       head-layout.rst
-R10  207f7d3  tae_head  sign-off, recorded         +21.3     0         +5.2       \-        0    5,783       head-signoff.rst
-R11  e53bbe0  engine    scan and floorplan checks  \-        \-        \-         \-        \-   \-          own-checks.rst
-R12  e53bbe0  engine    flat timing, SS and FF     +14.4     0         +1.3       \-        \-   \-          own-checks.rst
-R13  43094ac  engine    idle power, IR drop        \-        \-        \-         \-        \-   \-          power-ir.rst
-===  =======  ========  =========================  ========  ========  =========  ========  ===  ==========  ===================
+===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
+Run  Commit   Level     Stage reached                   WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC  Area (um2)  Record
+===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
+R1   1b38507  tae_head  synthesis                       \-        \-        \-           \-        \-   4,802       first-synthesis.rst
+R2   1b38507  tae_top   synthesis                       \-        \-        \-           \-        \-   2,890       first-synthesis.rst
+R3   1b38507  engine    bench, workload                 \-        \-        \-           \-        \-   \-          row-period.rst
+R4   98981ce  engine    bench, workload                 \-        \-        \-           \-        \-   \-          row-period.rst
+R5   d41bdf5  tae_head  detailed placement              +2.1      0         -0.8         0.100     \-   5,469       head-layout.rst
+R6   d41bdf5  tae_head  final (routed)                  +14.2     0         +5.8         7 tracks  0    \-          head-layout.rst
+R7   247f89c  tae_top   detailed placement              -50.7     -50.7     +3.3         0.099     \-   3,281       top-layout.rst
+R8   7bc8bdb  engine    mutants                         \-        \-        \-           \-        \-   \-          mutants.rst
+R9   1533946  tae_head  sign-off, whole run             +21.3     0         +5.2         \-        0    5,783       head-layout.rst
+R10  207f7d3  tae_head  sign-off, recorded              +21.3     0         +5.2         \-        0    5,783       head-signoff.rst
+R11  e53bbe0  engine    scan and floorplan checks       \-        \-        \-           \-        \-   \-          own-checks.rst
+R12  e53bbe0  engine    flat timing, SS and FF          +14.4     0         +1.3         \-        \-   \-          own-checks.rst
+R13  43094ac  engine    idle power, IR drop             \-        \-        \-           \-        \-   \-          power-ir.rst
+R14  e370776  tae_top   routed, sign-off layout groups  +17.7     0         -92 (shift)  1 edge    0    4,205       top-layout.rst
+R15  d78fe3c  tae_top   routed, flow report             +21.5     0         +7.6         8 tracks  0    4,345       top-layout.rst
+===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
