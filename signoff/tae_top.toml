@@ -31,6 +31,19 @@ name = "shift"
 sdc  = ["constraints/tae_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan ports in function mode
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports only in shift. In function mode
+# the chains carry no data: their inputs are timed against clk with no
+# outside delay, and their outputs with the load stream's budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.43]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -65,6 +78,14 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asserted at any time and released through a two-stage synchronizer in its own domain"
+
+# Top chain 2 ends on a ring-domain flop, and its port carries chain data
+# only in shift
+[[crossing]]
+scheme = "static"
+from   = ["u_reg_node.out_word"]
+to     = ["scan_out"]
+reason = "the last flop of a scan chain, whose port is unused in function mode"
 
 # Settings handshake and status between the ring and core clocks
 [[crossing]]
