@@ -16,3 +16,21 @@ tae_head,setup_slack_ns,0.021282
 tae_head,synth_cells,33355
 tae_head,timed_endpoints,39261
 tae_head,wire_length_um,240263
+tae_top,bench_idle_end_ns,287652
+tae_top,bench_idle_start_ns,284454
+tae_top,bench_peak_end_ns,178096
+tae_top,bench_peak_start_ns,169365
+tae_top,bench_row_cycles,132113
+tae_top,cell_area_um2,4186.3
+tae_top,core_area_um2,94433.6
+tae_top,die_area_um2,95782.9
+tae_top,excepted_endpoints,198
+tae_top,exceptions,14
+tae_top,hold_slack_ns,0.008251
+tae_top,max_delays_ns,11.0666
+tae_top,period_ns,1.0666
+tae_top,power_mw,284.619
+tae_top,setup_slack_ns,0.024818
+tae_top,synth_cells,19090
+tae_top,timed_endpoints,36167
+tae_top,wire_length_um,482772

@@ -31,4 +31,6 @@ R12  e53bbe0  engine    flat timing, SS and FF          +14.4     0         +1.3
 R13  43094ac  engine    idle power, IR drop             \-        \-        \-           \-        \-   \-          power-ir.rst
 R14  e370776  tae_top   routed, sign-off layout groups  +17.7     0         -92 (shift)  1 edge    0    4,205       top-layout.rst
 R15  d78fe3c  tae_top   routed, flow report             +21.5     0         +7.6         8 tracks  0    4,345       top-layout.rst
+R16  d78fe3c  tae_top   sign-off, whole run             +24.8     0         +8.3         \-        0    4,186       top-signoff.rst
+R17  f4ef143  engine    flat timing, SS and FF          -199.6    -397.6    +0.4         \-        \-   \-          top-signoff.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
