@@ -1,6 +1,6 @@
 # ============================================================================
 # kit.mk
-# ASAP7 libraries and make helpers shared by both levels
+# ASAP7 libraries and make functions of both levels
 # ============================================================================
 
 ifndef KIT_MK
