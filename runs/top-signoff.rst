@@ -94,3 +94,9 @@ mode would remove it. The stream port registers now sit at 494 to 545 ps
 against 250 ps, and the SLVT share is 4.1%. The other modes and corners
 of flat timing pass (func FF +241.6 / +0.4 ps, shift SS +755.9 / +25.2
 ps, shift FF +1,352.5 / +7.8 ps, setup / hold).
+
+The scan shift simulation and the reset check were run again on this top
+with the partitions' final netlists: all 20 chains return their pattern
+after exactly their length (``PASS: 20 chains``), and no control output is
+unknown after reset on the RTL, the partition's netlist or the top's
+netlist.
