@@ -74,7 +74,10 @@ now states the ones the constraints use. The ``crossings`` check found
 the last flop of top chain 2 in the ring domain driving ``scan_out[2]``,
 which carries chain data only in shift, and the configuration now lists
 it. ``--only crossings`` then passed 9 of 9, and ``--early`` passed the
-``sdc`` check 21 of 21.
+``sdc`` check 21 of 21 on the placed top. On the routed top, ``--only
+sdc`` still failed one item: the chain inputs' function-mode input delay
+of 0 reads just above 0 against the mean clock arrival, which the entry
+of [0, 0] refuses. It stays open in the pending list.
 
 The third failure stays open. In every gate-level run of the top's
 synthesized netlist, where the partitions run as RTL, the partition's
