@@ -35,12 +35,12 @@ sdc  = ["constraints/tae_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The specification budgets the scan ports only in shift. In function mode
-# the chains carry no data: their inputs are timed against clk with no
-# outside delay, and their outputs with the load stream's budget.
+# the chains carry no data: their inputs are timed against clk with 50 ps
+# outside, and their outputs with the load stream's budget.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
 output_ns = [0.0, 0.43]
 
 # ----------------------------------------------------------------------------
