@@ -75,9 +75,11 @@ the last flop of top chain 2 in the ring domain driving ``scan_out[2]``,
 which carries chain data only in shift, and the configuration now lists
 it. ``--only crossings`` then passed 9 of 9, and ``--early`` passed the
 ``sdc`` check 21 of 21 on the placed top. On the routed top, ``--only
-sdc`` still failed one item: the chain inputs' function-mode input delay
-of 0 reads just above 0 against the mean clock arrival, which the entry
-of [0, 0] refuses. It stays open in the pending list.
+sdc`` still failed one item, since the check refuses a zero input delay
+on a timed port. The chain inputs now get 50 ps outside in function mode
+(commit 935ef72), the top was rebuilt with it (flow report: setup
++23.3 ps, hold +6.2 ps), and its early check passed 21 of 21. The whole
+run was not repeated on that rebuild.
 
 The third failure stays open. In every gate-level run of the top's
 synthesized netlist, where the partitions run as RTL, the partition's
