@@ -78,8 +78,9 @@ it. ``--only crossings`` then passed 9 of 9, and ``--early`` passed the
 sdc`` still failed one item, since the check refuses a zero input delay
 on a timed port. The chain inputs now get 50 ps outside in function mode
 (commit 935ef72), the top was rebuilt with it (flow report: setup
-+23.3 ps, hold +6.2 ps), and its early check passed 21 of 21. The whole
-run was not repeated on that rebuild.
++23.3 ps, hold +6.2 ps), and its early check passed 21 of 21. On that routed top ``--only
+sdc,slack`` then passed both checks (21 of 21 and 45 of 45). The whole
+run was not repeated on the rebuild.
 
 The third failure stays open. In every gate-level run of the top's
 synthesized netlist, where the partitions run as RTL, the partition's
