@@ -13,7 +13,10 @@ Ionian-TAE interface
 The ports of ``tae_top`` are listed below. Every stream follows AXI4-Stream
 rules: a beat transfers on a rising edge of ``clk`` at which ``tvalid`` and
 ``tready`` are both 1, and a source holds a beat unchanged until it
-transfers.
+transfers. ``s_load_tready`` is 0 while the load stream is idle and rises
+on the first edge at which ``s_load_tvalid`` is 1, so the first beat after
+an idle stream transfers one cycle after it is offered. It stays 1 for
+three cycles after ``s_load_tvalid`` falls.
 
 ==================  =====  =====  =============  =======================================
 Port                Dir    Bits   Clock          Function
@@ -308,7 +311,9 @@ Every port of ``tae_head`` is registered on the partition's side. The
 top drives the partition's inputs from registers as well, except ``clk``
 and the static ``scan_mode``, which comes straight from its port. A handshake transfers on an edge at which valid and ready are both
 1, and each side must take a transfer in any cycle in which its own
-registered ready is 1.
+registered ready is 1. ``load_ready`` is 0 while ``load_valid`` has been 0
+for more than three cycles, and rises on the edge after ``load_valid``
+rises, as on the top's load stream.
 
 =====================  =====  =====  ==============================================
 Port                   Dir    Bits   Function

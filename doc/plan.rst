@@ -340,7 +340,9 @@ within 5% of each other. A chain that crosses groups runs from a later
 phase to an earlier one, so the receiving group samples before the sending
 group shifts, and such a crossing is timed as an ordinary path. Scan enable
 is retimed once in the top group and once in each partition, on that
-group's own clock. The SRAM chip enables are forced low while ``scan_mode``
+group's own clock, and each retiming register takes ``scan_en`` AND
+``scan_mode``, so the retimed enable is 0 in function mode and no path
+from it is timed there. The SRAM chip enables are forced low while ``scan_mode``
 is 1, and every clock gate takes the group's retimed ``scan_en`` on its
 test enable.
 
@@ -349,11 +351,20 @@ test enable.
 
 Each partition gates the clock of its datapath (score, softmax, value and
 output units) with one gate near the root of each branch. A branch is
-enabled while the head has a row in progress or a result to send. The load
-interface and control registers stay on the ungated branch, so a header
-beat always reaches the partition and wakes its datapath. The top gates the
-corner-turn buffer, the bias write logic and the result merge in the same
-way.
+enabled while the head has a row in progress or a result to send. The top
+gates the corner-turn buffer, the bias write logic and the result merge in
+the same way.
+
+The load path is gated by the stream's valid. The load ingress of the top
+and the load interface of each partition hold ``tready`` (``load_ready``)
+low while their stream is idle, and raise it on the edge after ``tvalid``
+(``load_valid``) is seen, keeping it up for three cycles after the last
+valid cycle. The input registers (the ingress FIFO entries and the
+partition's input register) are behind a gate that opens with ready, so no
+port input reaches a gate enable. The ingress's two pair registers and each
+partition's query and gate slots are behind gates that open only for the
+beat that writes them. Control registers stay on the ungated branch. The
+wake costs one cycle at the first beat after an idle stream.
 
 4 Floorplan
 ===========

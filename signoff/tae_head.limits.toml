@@ -35,3 +35,13 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 54% placed utilization outside the SRAMs, their halos and the pin channel,
+# for the netlist frozen at 33,400 cells
+[[goal]]
+figure = "die_area_um2"
+max    = 17800

@@ -91,3 +91,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_row_cycles"
 max    = 133000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Four partitions at 54% utilization, the bias spine and channels of at
+# most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 98500

@@ -450,11 +450,22 @@ module head_ctrl (
   // Bias lead: the word taken on edge 8 of a group's first key is the one
   // addressed on edge 5 for that key's query and group, and the byte
   // selected on edge 9 is that key's own (specification, Section 2.4).
-  // These registers feed only the assertion and are removed by synthesis.
+  // These registers feed only the assertions and are removed by synthesis.
+  // The assertions wait for the partition's own reset, because a
+  // gate-level start leaves the top's reset register at a random value.
   // --------------------------------------------------------------------------
   logic [1:0]      lead_en;
   logic [1:0][7:0] lead_addr;
   logic [7:0][7:0] lead_key;
+  logic            reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     lead_en   <= {lead_en[0], bias_rd_en};
@@ -462,10 +473,10 @@ module head_ctrl (
     lead_key  <= {lead_key[6:0], iss_qin, iss_key[7:4]};
   end
 
-  bias_word_of_key: assert property (@(posedge clk) disable iff (!rst_n)
+  bias_word_of_key: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bw_load |-> (lead_en[1] && (lead_addr[1] == lead_key[7])));
 
-  bias_byte_of_key: assert property (@(posedge clk) disable iff (!rst_n)
+  bias_byte_of_key: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     kp_valid[8] |-> (bsel_idx == kp_klo[8]) && (kp_klo[8] == $past(kp_klo[7])));
 
 endmodule

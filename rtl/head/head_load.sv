@@ -9,9 +9,11 @@
 // low and high SRAM of its kind at the key counter, a query beat fills the
 // next free slot and a gate beat completes it.
 //
-// load_ready is a flop. Its value for the next cycle is set from the kind
-// of the next beat, which a port-side tracker predicts from the beats that
-// have transferred, including one transferring in this cycle:
+// load_ready is a flop. It rests low while the port is idle, and rises on
+// the edge after load_valid, so that the input register's clock gate can
+// follow it. Its value for the next cycle is set from the kind of the next
+// beat, which a port-side tracker predicts from the beats that have
+// transferred, including one transferring in this cycle:
 //   - a header can always be taken, since every slot carries its own row
 //     parameters;
 //   - a key or value beat needs the key and value SRAMs free: no query
@@ -23,6 +25,7 @@
 module head_load (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   // Load port
   input  logic              load_valid,
   input  logic [2:0]        load_kind,
@@ -100,6 +103,9 @@ module head_load (
   logic         slot_avail;
   logic         ready_next;
   logic         ready_q;
+  logic [1:0]   wake_count;
+  logic         awake;
+  logic         clk_input;
 
   // Port-side tracker of the next beat's kind
   logic         port_xfer;
@@ -117,10 +123,17 @@ module head_load (
   logic [15:0]  port_nqm1_next;
 
   // --------------------------------------------------------------------------
-  // Input register: data and kind taken every cycle, the valid bit only for
-  // a transfer
+  // Input register: data and kind taken in every cycle that ready is high,
+  // the valid bit only for a transfer
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  tae_clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
     ld_kind <= load_kind;
     ld_data <= load_data;
   end
@@ -245,6 +258,7 @@ module head_load (
 
   head_qslot u_qslot (
     .clk          (clk),
+    .scan_en      (scan_en),
     .q_write      (is_query),
     .g_write      (is_gate),
     .q_slot       (fill_slot),
@@ -333,11 +347,25 @@ module head_load (
     end
   end
 
+  // The port stays awake for three cycles after a valid beat, which covers
+  // the gaps of a load pair that the top serves every other cycle.
+  assign awake = load_valid | (wake_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_count <= 2'd0;
+    end else if (load_valid) begin
+      wake_count <= 2'd3;
+    end else if (wake_count != 2'd0) begin
+      wake_count <= wake_count - 2'd1;
+    end
+  end
+
   always_comb begin
     case (port_phase_next)
-      PH_KV:   ready_next = sram_free;
-      PH_QG:   ready_next = port_gate_next | slot_avail;
-      default: ready_next = 1'b1;
+      PH_KV:   ready_next = awake & sram_free;
+      PH_QG:   ready_next = awake & (port_gate_next | slot_avail);
+      default: ready_next = awake;
     endcase
   end
 

@@ -9,6 +9,7 @@
 // other. Pure storage: the slot states live in head_load.
 module head_qslot (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              q_write,
   input  logic              g_write,
   input  logic              q_slot,
@@ -34,27 +35,42 @@ module head_qslot (
 
   genvar n;
 
+  // Each slot's query and gate registers have a clock gate of their own,
+  // opened only by the beat that writes them.
   generate
     for (n = 0; n < 2; n = n + 1) begin : g_slot_store
+      logic clk_query;
+      logic clk_gate;
+
+      tae_clock_gate u_cg_query (
+        .clk         (clk),
+        .enable      (q_write && (q_slot == n[0])),
+        .test_enable (scan_en),
+        .gated_clk   (clk_query)
+      );
+
+      tae_clock_gate u_cg_gate (
+        .clk         (clk),
+        .enable      (g_write && (g_slot == n[0])),
+        .test_enable (scan_en),
+        .gated_clk   (clk_gate)
+      );
+
       // Query bytes and row parameters, written by the query beat
-      always_ff @(posedge clk) begin
-        if (q_write && (q_slot == n[0])) begin
-          slot_q[n]       <= wdata;
-          slot_nkm1[n]    <= tag_nkm1;
-          slot_mode[n]    <= tag_mode;
-          slot_s[n]       <= tag_s;
-          slot_b[n]       <= tag_b;
-          slot_ge[n]      <= tag_ge;
-          slot_qidx[n]    <= tag_qidx;
-          slot_lastrow[n] <= tag_lastrow;
-        end
+      always_ff @(posedge clk_query) begin
+        slot_q[n]       <= wdata;
+        slot_nkm1[n]    <= tag_nkm1;
+        slot_mode[n]    <= tag_mode;
+        slot_s[n]       <= tag_s;
+        slot_b[n]       <= tag_b;
+        slot_ge[n]      <= tag_ge;
+        slot_qidx[n]    <= tag_qidx;
+        slot_lastrow[n] <= tag_lastrow;
       end
 
       // Gate bytes, written by the gate beat
-      always_ff @(posedge clk) begin
-        if (g_write && (g_slot == n[0])) begin
-          slot_g[n] <= wdata;
-        end
+      always_ff @(posedge clk_gate) begin
+        slot_g[n] <= wdata;
       end
     end
   endgenerate

@@ -370,11 +370,4 @@ module softmax_unit (
 
   assign rise = r_d14;
 
-  // --------------------------------------------------------------------------
-  // One-cycle max loop: m' is formed and taken on the edge after xi arrives
-  // --------------------------------------------------------------------------
-  max_one_cycle: assert property (@(posedge clk)
-    mx_load |=> (m == ($past(mx_first) ? $past(xi)
-                                       : ($signed($past(xi)) > $signed($past(m)) ? $past(xi) : $past(m)))));
-
 endmodule

@@ -141,8 +141,10 @@ module tae_head (
   // Scan: enable retimed on the partition clock; chains are stitched in the
   // layout, so the outputs are tied here
   // --------------------------------------------------------------------------
+  // scan_mode holds the retimed enable at 0 in function mode, so that the
+  // top's retimed enable reaches no register there.
   always_ff @(posedge clk) begin
-    scan_en_q <= scan_en;
+    scan_en_q <= scan_en & scan_mode;
   end
 
   assign scan_out = 4'd0;
@@ -184,6 +186,7 @@ module tae_head (
   head_load u_load (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en_q),
     .load_valid    (load_valid),
     .load_kind     (load_kind),
     .load_data     (load_data),
@@ -396,5 +399,25 @@ module tae_head (
     .out_release (out_release),
     .out_active  (out_active)
   );
+
+  // --------------------------------------------------------------------------
+  // One-cycle max loop: m' is formed from xi (x[20:8]) and taken on the
+  // softmax clock's edge after it arrives. The check waits for the
+  // partition's own reset, because a gate-level start leaves the top's
+  // reset register at a random value.
+  // --------------------------------------------------------------------------
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  max_one_cycle: assert property (@(posedge clk_softmax) disable iff (!rst_n || !reset_seen)
+    mx_load |=> (m == ($past(mx_first) ? $past(x[20:8])
+                                       : ($signed($past(x[20:8])) > $signed($past(m)) ? $past(x[20:8]) : $past(m)))));
 
 endmodule

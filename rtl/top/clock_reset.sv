@@ -79,8 +79,10 @@ module clock_reset (
   // Scan enable retiming
   // --------------------------------------------------------------------------
 
+  // scan_mode holds the retimed enable at 0 in function mode, so that no
+  // view times a path from it there.
   always_ff @(posedge core_clk) begin
-    scan_en_retimed <= scan_en;
+    scan_en_retimed <= scan_en & scan_mode;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module load_ingress (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   input  logic [511:0]      s_load_tdata,
   input  logic [3:0]        s_load_tuser,
@@ -50,28 +51,52 @@ module load_ingress (
   logic              push;
   logic              pop;
   logic [2:0]        count_assumed;
+  logic [1:0]        wake_count;
+  logic              awake;
+  logic [1:0]        clk_entry;
 
   assign s_load_tready = ready_q & reset_n;
   assign push          = s_load_tvalid & s_load_tready;
 
   // The free entry takes the port in every cycle that ready is high, and a
-  // push only moves the pointer. No port input reaches a load enable.
-  // Settings are stored with every beat as it transfers, because a header
-  // that waits in the FIFO must not pick up a later ring write.
+  // push only moves the pointer. No port input reaches a clock gate, so
+  // each entry's gate opens with ready alone. Settings are stored with
+  // every beat as it transfers, because a header that waits in the FIFO
+  // must not pick up a later ring write.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    tae_clock_gate u_cg_entry (
+      .clk         (clk),
+      .enable      (ready_q & (write_pointer == entry[0])),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry[entry])
+    );
+
+    always_ff @(posedge clk_entry[entry]) begin
+      fifo_data[entry]     <= s_load_tdata;
+      fifo_kind[entry]     <= s_load_tuser[2:0];
+      fifo_pair[entry]     <= s_load_tuser[3];
+      fifo_last[entry]     <= s_load_tlast;
+      fifo_settings[entry] <= {gate_enable, bias_scale, score_scale};
+    end
+  end
+
+  // Ready rests low while the stream is idle, and rises on the edge after
+  // tvalid. It stays up for three cycles after a valid beat, so a source
+  // that pauses briefly loses no cycle.
+  assign awake = s_load_tvalid | (wake_count != 2'd0);
+
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (ready_q & (write_pointer == entry[0])) begin
-        fifo_data[entry]     <= s_load_tdata;
-        fifo_kind[entry]     <= s_load_tuser[2:0];
-        fifo_pair[entry]     <= s_load_tuser[3];
-        fifo_last[entry]     <= s_load_tlast;
-        fifo_settings[entry] <= {gate_enable, bias_scale, score_scale};
-      end
+    if (!rst_n) begin
+      wake_count <= 2'd0;
+    end else if (s_load_tvalid) begin
+      wake_count <= 2'd3;
+    end else if (wake_count != 2'd0) begin
+      wake_count <= wake_count - 2'd1;
     end
   end
 
   // Ready assumes a push whenever it is high. Two entries then give one beat
-  // a cycle without tvalid in the path.
+  // a cycle without tvalid in the count.
   assign count_assumed = {1'b0, fifo_count} + {2'b0, ready_q} - {2'b0, pop};
 
   always_ff @(posedge clk) begin
@@ -84,7 +109,7 @@ module load_ingress (
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
       fifo_count    <= fifo_count + {1'b0, push} - {1'b0, pop};
-      ready_q       <= settings_valid & (count_assumed <= 3'd1);
+      ready_q       <= settings_valid & awake & (count_assumed <= 3'd1);
     end
   end
 
@@ -144,13 +169,19 @@ module load_ingress (
 
   logic [1:0][511:0] pair_data;
   logic [1:0][2:0]   pair_kind;
+  logic [1:0]        clk_pair;
 
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      if (load_pair[pair]) begin
-        pair_data[pair] <= forward_data;
-        pair_kind[pair] <= head_kind;
-      end
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    tae_clock_gate u_cg_pair (
+      .clk         (clk),
+      .enable      (load_pair[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_pair[pair])
+    );
+
+    always_ff @(posedge clk_pair[pair]) begin
+      pair_data[pair] <= forward_data;
+      pair_kind[pair] <= head_kind;
     end
   end
 

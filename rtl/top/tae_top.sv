@@ -126,6 +126,7 @@ module tae_top (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en_retimed),
     .s_load_tdata       (s_load_tdata),
     .s_load_tuser       (s_load_tuser),
     .s_load_tlast       (s_load_tlast),
