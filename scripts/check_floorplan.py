@@ -17,8 +17,9 @@ SRAM = "fakeram_256x128"
 HEADS = {0: ("north", "west"), 1: ("north", "east"), 2: ("south", "west"), 3: ("south", "east")}
 
 CHANNEL_MAX_UM = 12.0
+# Placed partition after detailed placement, before the clock tree
 UTILIZATION_TARGET = 54.0
-UTILIZATION_RANGE = (48.0, 60.0)
+UTILIZATION_TOLERANCE = 1.0
 CHAINS_PER_GROUP = 4
 CHAIN_SPREAD = 0.05
 
@@ -546,10 +547,11 @@ def check_partition(report, design, macros, settings, limits):
         report.check("partition utilization", False, "no rows")
         return
     utilization = 100.0 * cell_area / row_area
-    low, high = UTILIZATION_RANGE
+    low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
+    high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
     report.check("partition utilization", low <= utilization <= high,
                  f"{utilization:.1f}% of {row_area:.0f} um2 outside SRAMs, keep-outs and blockages "
-                 f"(target {UTILIZATION_TARGET:.0f}%, {low:.0f} to {high:.0f})")
+                 f"after detailed placement (target {UTILIZATION_TARGET:.0f}%, {low:.0f} to {high:.0f})")
 
 
 # ----------------------------------------------------------------------------

@@ -107,10 +107,11 @@ reason = "status levels, and the row count in Gray code, one two-stage synchroni
 # Power window of the workload run
 # ----------------------------------------------------------------------------
 
-# Four fill buffers are written in every cycle of the peak window, and
-# the four read buffers are read once every 32 cycles
+# Four fill buffers are written in every cycle of the peak window and the
+# four read buffers are read in it, so every bias SRAM counts at the
+# specification's 7 mW, as the partition and the IR script count them
 [power]
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
-macro_mw.fakeram_256x128 = 3.65
+macro_mw.fakeram_256x128 = 7.0

@@ -47,6 +47,8 @@ export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Die and core follow from the netlist's area (floorplan_size.tcl).
 export HEAD_UTILIZATION    = 0.54
+# Placed cell area over the scan netlist's, from the last placement
+export HEAD_CELL_GROWTH    = 1.05
 export HEAD_CORE_MARGIN    = 1.08
 export HEAD_SRAM_HALO      = 2.16
 export HEAD_PIN_CHANNEL    = 4.32

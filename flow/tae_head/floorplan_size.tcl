@@ -61,10 +61,11 @@ set utilization $::env(HEAD_UTILIZATION)
 set margin      $::env(HEAD_CORE_MARGIN)
 set halo        $::env(HEAD_SRAM_HALO)
 set channel     $::env(HEAD_PIN_CHANNEL)
+set growth      $::env(HEAD_CELL_GROWTH)
 
 set core_height [snap_up [expr {2 * $sram_height + 2 * $halo}] $row_height]
 set sram_block  [expr {$halo + 2 * $sram_width + $channel}]
-set logic_area  [expr {$cell_area + $scan_growth}]
+set logic_area  [expr {($cell_area + $scan_growth) * $growth}]
 set logic_width [expr {$logic_area / ($utilization * $core_height)}]
 set core_width  [snap_up [expr {$logic_width + $sram_block}] $site_width]
 set logic_width [expr {$core_width - $sram_block}]
@@ -83,7 +84,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 puts "Floorplan of [$block getName]"
 puts [format "  synthesized cell area       %10.1f um2 (%d SRAMs apart)" $cell_area [llength $srams]]
 puts [format "  scan flop growth            %10.1f um2 (%d flops)" $scan_growth $flops]
-puts [format "  logic area                  %10.1f um2" $logic_area]
+puts [format "  placed logic area, planned  %10.1f um2 (x %.3f for taps, repair and the tree's first buffers)" $logic_area $growth]
 puts [format "  core height                 %10.2f um (2 x %.2f SRAM + 2 x %.2f halo)" $core_height $sram_height $halo]
 puts [format "  SRAM block width            %10.2f um (%.2f halo + 2 x %.2f SRAM + %.2f channel)" $sram_block $halo $sram_width $channel]
 puts [format "  logic width                 %10.2f um (area / %.2f / core height)" $logic_width $utilization]

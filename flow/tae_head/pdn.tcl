@@ -31,6 +31,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# The 5.4 um pitch leaves about 4 um of rows above the last M6 pair, fed
+# only along M5, where the clock leaf buffers of the top rows dropped most.
+# One more pair lies as far below the core's top edge as the first lies
+# above its bottom, on the same M6 track phase.
+set core_box    [[ord::get_db_block] getCoreArea]
+set core_height [expr {double([$core_box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set top_pair    [expr {0.513 + 0.064 * floor(($core_height - 0.513 - 0.672 - 0.513) / 0.064)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset [format %.3f $top_pair] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
