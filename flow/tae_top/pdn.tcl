@@ -60,7 +60,8 @@ set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
 # Rows end one keep-out beside each macro. An M5 strap that straddles a row
 # end loses its rail vias there (PDN-0195), so the pairs are shifted in
-# 48 nm steps until no strap centre lies within 0.2 um of a row end.
+# 48 nm steps over one strap pitch until no strap centre lies within
+# 0.2 um of a row end.
 proc m5_offset {} {
     set block [ord::get_db_block]
     set halo  $::env(MACRO_ROWS_HALO_X)
@@ -74,7 +75,7 @@ proc m5_offset {} {
     set core  [$block getCoreArea]
     set left  [microns [$core xMin]]
     set right [microns [$core xMax]]
-    for {set offset 1.35} {$offset < 2.7} {set offset [expr {$offset + 0.048}]} {
+    for {set offset 0.3} {$offset < 3.0} {set offset [expr {$offset + 0.048}]} {
         set clear 1
         for {set x [expr {$left + $offset}]} {$x < $right && $clear} {set x [expr {$x + 2.7}]} {
             foreach end $ends {
