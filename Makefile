@@ -88,13 +88,21 @@ own-checks: head-final top-final
 	  "floorplan|$(MAKE) top-floorplan-check floorplan-check"
 
 # ----------------------------------------------------------------------------
-# Layout picture of the README, generated from the top's final GDS
+# Floorplan pictures, drawn from the final DEFs of both levels
 # ----------------------------------------------------------------------------
 
 .PHONY: picture
 
-picture: top-final
-	PICTURE_GDS=$(abspath build/tae_top/final/tae_top.gds) PICTURE_PNG=$(abspath doc/layout.png) \
+PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(ASAP7_DIR)/lef/fakeram_256x128.lef $(HEAD_LEF)
+
+# The pictures take the layout as it stands and never start a layout run.
+picture:
+	PICTURE_TOP_DEF=$(abspath $(TOP_FINAL)/tae_top.def) \
+	PICTURE_HEAD_DEF=$(abspath $(HEAD_FINAL)/tae_head.def) \
+	PICTURE_LEFS="$(abspath $(PICTURE_LEFS))" \
+	PICTURE_TOP_PNG=$(abspath doc/layout.png) \
+	PICTURE_HEAD_PNG=$(abspath runs/partition.png) \
 	    klayout -zz -r scripts/layout_picture.py
 
 # ----------------------------------------------------------------------------
