@@ -109,16 +109,4 @@ picture:
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
 
-HANDOFF := build/handoff
-
-.PHONY: handoff
-
-handoff: top-final head-final head-views
-	@mkdir -p $(HANDOFF)
-	cp build/tae_top/final/tae_top.gds build/tae_top/final/tae_top.v build/tae_top/final/tae_top.spef $(HANDOFF)/
-	cp constraints/tae_top.sdc constraints/tae_top_shift.sdc $(HANDOFF)/
-	cp $(HEAD_RESULTS)/tae_head.lef $(HEAD_RESULTS)/tae_head_slow.lib $(HEAD_RESULTS)/tae_head_typ.lib \
-	   $(HEAD_RESULTS)/tae_head_fast.lib $(HANDOFF)/
-	cp $(HEAD_FINAL)/tae_head.gds $(HEAD_FINAL)/tae_head.v $(HANDOFF)/
-	cp $(HEAD_RESULTS)/6_final.spef $(HANDOFF)/tae_head.spef
-	@ls $(HANDOFF)
+include scripts/handoff.mk

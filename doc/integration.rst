@@ -3,53 +3,304 @@
 .. Integration notes for the engine and its partition
 .. ============================================================================
 
-================================
+============================
 Ionian-TAE integration notes
-================================
+============================
 
-1 Hand-off views
-================
-
-``make handoff`` builds the views below from a clean checkout into
-``build/handoff``. The timing views of the partition are written one
-corner per session from an SDC without driving cells, so each corner's
-view carries its own clock-to-output delays.
-
-====================  ==========================================================
-View                  Files
-====================  ==========================================================
-Top GDS               ``tae_top.gds``, with the four partition instances merged
-Top netlist           ``tae_top.v`` (instantiates ``tae_head``)
-Top parasitics        ``tae_top.spef``
-Top constraints       ``tae_top.sdc`` (function), ``tae_top_shift.sdc`` (shift)
-Partition abstract    ``tae_head.lef``
-Partition timing      ``tae_head_slow.lib``, ``tae_head_typ.lib``, ``tae_head_fast.lib``
-Partition layout      ``tae_head.gds``, ``tae_head.v``, ``tae_head.spef``
-====================  ==========================================================
-
-2 Clocks
+1 Design
 ========
 
-The port budgets of the interface count from the mean clock arrival at the
-top's port registers. The measured insertion delay from the ``clk`` port
-to those registers is 488 to 525 ps at SS (run R12), so the accelerator's
-tree must deliver ``clk`` to the engine's port that much ahead of the
-neighbours' registers. The specification's limit for this delay is
-250 ps, which the present tree misses. The three clock groups
-(``clk``, ``ring_clk`` and the scan clocks) are asynchronous to each other.
+The engine is delivered as one hard block, ``tae_top``, of 263.952 x
+362.880 um in ASAP7. It holds four placed copies of the partition
+``tae_head`` (98.604 x 174.690 um, the western two mirrored), eight bias
+SRAMs in the spine and four key and value SRAMs in each partition, all of
+them ``fakeram_256x128``. The streams, ``clk`` and ``rst_n`` enter on the
+north edge and the results leave on the south edge. The ring ports,
+``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
+M4, M5 and M7, and the power pins on M9.
 
-3 Power
+The engine is not signed off. Figures that come from a layout run are
+marked with that run (Section 8 lists the estimates), and they will change
+with the final run.
+
+2 Hand-off views
+================
+
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff``, together with ``SHA256SUMS``. Nothing
+in that folder is committed. The views and the steps that write them are
+listed below.
+
+========================  ===========================================  ============================================
+File                      Written by                                   Content
+========================  ===========================================  ============================================
+``tae_top.gds``           final stage of the top's layout flow         top layout with the four partition layouts
+                                                                       merged in
+``tae_top.lef``           ``write_abstract_lef`` in the top's view     outline, signal pins, M9 power pins and
+                          session at SS                                blockages of every used layer
+``tae_head.lef``          ``write_abstract_lef`` in the partition's    the same for the partition, power pins on M6
+                          view session at SS
+``tae_top_<c>.lib``       ``write_timing_model``, one session a        function-mode timing of the top, with the
+                          corner                                       partitions as their own views inside
+``tae_head_<c>.lib``      ``write_timing_model``, one session a        function-mode timing of the partition
+                          corner
+``tae_top.v``             final stage of the top's layout flow         routed netlist, ``tae_head`` as a cell
+``tae_head.v``            final stage of the partition's flow          routed netlist of the partition
+``tae_top_<c>.spef``      extraction of the top's final layout         parasitics of the top's nets
+``tae_head_<c>.spef``     extraction of the partition's final layout   parasitics of one partition copy
+``<level>_func.sdc``      ``write_sdc`` in                             function-mode constraints, values resolved
+                          ``scripts/handoff_sdc.tcl``
+``<level>_shift.sdc``     ``write_sdc`` in                             shift-mode constraints, values resolved
+                          ``scripts/handoff_sdc.tcl``
+========================  ===========================================  ============================================
+
+The corners ``<c>`` are ``slow`` (SS, 0.63 V, 100 C), ``typ`` (TT, 0.70 V,
+25 C) and ``fast`` (FF, 0.77 V, 0 C). Each timing view is written in a
+session with its own corner alone, because with several corners loaded
+every view gets the slow corner's clock-to-output delays. The views are
+written from the function-mode constraints without ``set_driving_cell``,
+since the timing model would count the driver's delay into every arc. The
+model contains the partition's or the top's own clock tree, and the
+clock's source latency is left to the next level.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+are the same extraction of its final layout, named by corner. A partition
+SPEF is read once for each of the four instances (``read_spef -path
+u_headN``).
+
+The SDC files hold the committed constraints as the timer reads them on
+the routed design. Every port budget of the committed constraints counts
+from the mean clock arrival, which they find with a procedure of the
+sign-off command's SDC library (``/opt/signoff/sdc.tcl``). The written
+files name the register that this gives (the one nearest the mean at SS
+and FF) as ``-reference_pin`` and need no such library. The driving cell
+is named without its library, so a file reads at any corner.
+
+The checks that ``make handoff`` runs are listed below, with their results
+on the final databases in the build (the partition of R10 and the top
+rebuilt at commit 935ef72).
+
+=======================  ==============================================  ===================================
+Check                    Condition                                       Result
+=======================  ==============================================  ===================================
+GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 391,797 shapes and 494,486
+                         and that cell equals the partition's own GDS    references in each
+                         element for element
+Placed structures        every placed structure is defined and holds     pass, with the SRAM as noted below
+                         something
+Written SDC              reads alone in a fresh session, and the worst   pass, all four files, 0.000 ps
+                         setup and hold slack of the level, its inputs,  difference on every figure
+                         its outputs and each clock at SS and FF are
+                         within 1 ps of the committed constraints
+=======================  ==============================================  ===================================
+
+The kit's SRAM has a LEF and a Liberty view but no layout, so
+``fakeram_256x128`` is placed in the GDS (eight times in the top and four
+times in each partition) and not defined. The chip's SRAM layout must be
+merged in its place.
+
+3 Clocks and port timing
+========================
+
+3.1 Clocks
+----------
+
+The clocks at the engine's ports are listed below. The three groups
+(``clk``, ``ring_clk`` and the five scan clocks) are asynchronous to each
+other. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every
+clock.
+
+==================  =========  ==========  ======  ===============================================
+Clock               Port edge  Period      Mode    Phase
+==================  =========  ==========  ======  ===============================================
+``clk``             north      1.0666 ns   func
+``ring_clk``        west       10 ns       func
+``scan_clk_top``    west       10 ns       shift   rises at 0 ns
+``scan_clk_h0..3``  west       10 ns       shift   rise at 2, 4, 6 and 8 ns after ``scan_clk_top``
+==================  =========  ==========  ======  ===============================================
+
+3.2 Clock insertion at the port registers
+-----------------------------------------
+
+The port budgets count from the mean clock arrival at the top's port
+registers, so the chip's tree must deliver ``clk`` to the engine's ``clk``
+pin early by that insertion delay relative to the registers at the other
+end of each stream. The insertion delays at SS in function mode are given
+below (run R17, late arrival after the ``clk`` port).
+
+=========================  =====  ========  =========  ========
+Registers                  Count  Min (ps)  Mean (ps)  Max (ps)
+=========================  =====  ========  =========  ========
+stream port registers      1438   494.0     528.1      545.0
+every top register         5972   488.8     511.0      545.0
+``u_head0`` registers      6310   481.8     490.8      499.1
+``u_head1`` registers      6310   484.3     493.3      501.5
+``u_head2`` registers      6310   496.2     505.2      513.5
+``u_head3`` registers      6310   498.5     507.5      515.7
+=========================  =====  ========  =========  ========
+
+The chip's tree must therefore match an insertion of 528 ps at SS at the
+engine's stream port registers. The specification's limit of 250 ps there
+is missed, because the top's tree balances the port registers to the
+partitions. The written function-mode SDC names as the reference of the
+budgets the top register nearest the mean arrival of all the top's
+registers, which lies about 17 ps before the port registers' mean.
+
+3.3 Port budgets
+----------------
+
+The budgets by mode are given below, as the maximum and the minimum
+external delay at the port. In function mode they refer to the reference
+register of Section 3.2. Every input is driven by a ``BUFx2_ASAP7_75t_R``
+and every output drives 10 fF.
+
+===============================  =====  ==================  ============  =============
+Ports                            Mode   Clock               Input (ps)    Output (ps)
+===============================  =====  ==================  ============  =============
+``s_load_*``                     func   ``clk``             430 / 0       430 / 0
+``s_bias_*``                     func   ``clk``             580 / 0       580 / 0
+``m_res_*``                      func   ``clk``             480 / 0       480 / 0
+``ring_in``, ``ring_out``        func   ``ring_clk``        4,000 / 0     4,000 / 0
+``scan_in``, ``scan_out``        func   ``clk``             50 / 0        430 / 0
+``scan_in[k]``, ``scan_out[k]``  shift  group of chain k    4,000 / 0     4,000 / 0
+every other port                 shift  ``scan_clk_top``    4,000 / 0     4,000 / 0
+===============================  =====  ==================  ============  =============
+
+The chains carry no data in function mode, so their budgets there only
+keep the ports timed. ``scan_mode`` and ``scan_en`` are 0 and the scan
+clocks stand still in function mode, and ``clk`` and ``ring_clk`` stand
+still in shift. In shift the partitions' scan clocks reach no register of
+the top, so the budgets of chains 4 to 19 count from the edge at the scan
+clock port and not from a register. ``rst_n`` and ``ring_rst_n`` have no
+budget (Section 4).
+
+4 Resets and register ring
+==========================
+
+The hookup of the reset and ring ports is given below.
+
+================  ================  ====================================================
+Port              Connect to        Rule
+================  ================  ====================================================
+``rst_n``         core reset        asserted at any time, released through a two-stage
+                                    synchronizer on ``clk``; the path is bounded to one
+                                    ``clk`` period and has no hold check
+``ring_rst_n``    ring reset        the same on ``ring_clk``, bounded to 10 ns
+``ring_in``       previous node's   registered on ``ring_clk``; 4.0 ns budget
+                  ``ring_out``
+``ring_out``      next node's       driven one ``ring_clk`` cycle after ``ring_in``
+                  ``ring_in``
+================  ================  ====================================================
+
+Both streams must restart with a row header after ``rst_n`` rises, and
+the ring master must send idle words for three ``ring_clk`` cycles after
+``ring_rst_n`` rises. The behaviour of each reset alone is given in the
+Ionian-TAE interface, Section 6. The scan hookup and tester timing are
+given in the Ionian-TAE scan chains and stagger description, Sections 1
+and 4.
+
+5 Power
 =======
 
-The engine is fed at alternating VDD and VSS bumps on a 50 um grid over
-the die, on an M8 and M9 mesh. The peak power of the workload is about
-248 mW in function and 24 mW in shift (run R13). The static drop at 1.25
-times that power is at most 2.57% in function and 0.43% in shift, both
-estimates that rest on the specification's SRAM power.
+The engine has one supply pair, ``VDD`` and ``VSS``, on M9 straps 1.4 um
+wide. Each net has a strap every 5 um, and the two nets interleave. Supply must enter at bumps
+over the whole block, and the grid was analysed with the bump pattern
+below.
 
-4 Test
-======
+=============  ============================================================
+Item           Value
+=============  ============================================================
+grid           50 um pitch, 5 columns by 7 rows, centred on the die
+first bump     VDD at (31.976, 31.440) um from the lower left die corner
+pattern        checkerboard, VDD where column plus row is even
+bumps          18 VDD and 17 VSS, 16 um pads
+=============  ============================================================
 
-The scan chains, their phases and the tester timing are given in the scan
-description. The register ring needs three idle ``ring_clk`` cycles after
-``ring_rst_n`` rises, as the interface specification states.
+The power figures are given below (run R13, typical corner, at 0.70 V).
+The static drop is the sum of both levels at 1.25 times the peak power,
+against 3% per rail.
+
+==========================  ===========  ===========
+Figure                      Function     Shift
+==========================  ===========  ===========
+peak power                  248 mW       24.2 mW
+static drop, VDD            2.57%        0.43%
+static drop, VSS            2.42%        0.35%
+==========================  ===========  ===========
+
+These figures assume 7 mW for each SRAM while it is read or written and
+0.3 mW while it is idle, as the specification states, with every SRAM
+idle in shift.
+
+6 Timing of the partition abstract
+==================================
+
+``make abstract-compare`` times the top in both modes at SS and FF, once
+with the partitions as ``tae_head_slow.lib`` and ``tae_head_fast.lib`` and
+once as their netlist and SPEF, and compares the setup and hold slack of
+every partition pin by port group. It writes
+``build/flat/abstract_compare.rpt``. It fails on a pin that the abstract
+reads as met or does not time while the flat partition misses it, on a
+group without pins or timed on neither side, and on a figure file that is
+missing or cannot be read. The largest differences on the databases of
+Section 2 are given below, as the abstract's slack less the flat one.
+
+======  =========================================  ===============  ====================
+Group   Pins                                       Largest (ps)     Where
+======  =========================================  ===============  ====================
+load    ``load_*``                                 -4.3             setup, func SS
+bias    ``bias_*``                                 +2.4             hold, shift SS
+result  ``res_*``                                  -3.1             setup, shift FF
+status  ``rst_n``, ``head_busy``                   -6.8             hold, func SS
+scan    ``scan_*``                                 +468.3           setup, shift SS
+======  =========================================  ===============  ====================
+
+On the register-to-register groups the abstract is within 7 ps of the
+flat partition. The large differences on the scan pins come from the port
+budgets, not from the abstract. With the partitions as abstracts the mean
+clock arrival is taken over the top's registers alone, and in shift over
+no register at all for the partitions' scan clocks, while the flat engine
+takes it over the partitions' registers too, which are clocked about 470
+ps after the scan clock port.
+
+The abstract is written in function mode, where ``scan_en`` is held at 0,
+so it has no arc on ``scan_en``. On the databases of Section 2 the flat
+partition misses function setup at SS on that pin by 555.4 ps
+(``u_head3``), 99.6 ps (``u_head0``) and 8.2 ps (``u_head1``), on the path
+from the top's retimed scan enable, and the check fails. The RTL of commit
+331cd09 takes ``scan_en`` AND ``scan_mode`` into the partition's retiming
+register, which removes the path in function mode. That must be confirmed
+on the next final run. In shift the path into ``scan_en`` is timed by
+flat timing only.
+
+7 Checks of the views
+=====================
+
+The bad-input runs that show each check failing are listed below.
+
+==============================  ==================================================
+Target                          Bad input
+==============================  ==================================================
+``make handoff-gds-bad``        the partition's GDS given as the top's, and a
+                                partition GDS cut short
+``make handoff-sdc-bad``        the committed SDC, which sources the sign-off SDC
+                                library, and a written SDC with 2 ps more setup
+                                uncertainty
+``make abstract-compare-bad``   figure files without the scan group, and with a
+                                line that cannot be read
+==============================  ==================================================
+
+8 Estimates
+===========
+
+The figures below rest on assumptions and are estimates.
+
+======================================  =======================================================
+Figure                                  Basis
+======================================  =======================================================
+every slack and timing view             the SRAM has a typical Liberty view only, derated by
+                                        10% at every corner
+power and static drop (Section 5)       the specification's SRAM power, not a measured one
+clock insertion (Section 3.2)           run R17, before the final run
+abstract differences (Section 6)        databases before the final run
+======================================  =======================================================
