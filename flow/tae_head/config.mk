@@ -26,7 +26,7 @@ export HEAD_SDC_FILE       = $(SDC_FILE)
 # Libraries
 # ----------------------------------------------------------------------------
 
-# LVT first, so that flops, clock gates and clock buffers are LVT
+# LVT first, so that flops and clock gates are LVT
 export ASAP7_USE_VT    = LVT RVT SLVT
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -86,7 +86,9 @@ export HOLD_SLACK_MARGIN  = 5
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT buffers take about a third off each level of the partition's tree,
+# which the top's tree then matches at every register.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HEAD_FLOW)/post_cts.tcl

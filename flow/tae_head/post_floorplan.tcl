@@ -9,8 +9,10 @@
 
 # Every signal pin lies on the west edge, which faces the spine in the
 # unmirrored copies. The groups run from north to south in the order of the
-# top's data flow: load, bias, result, scan, then the rest. The layers
-# alternate between M4 and M6 from pin to pin.
+# top's data flow: load, bias, result, scan, then the rest, except clk,
+# which stands at the middle of the edge so that the tree starts at the
+# partition's centre line. The layers alternate between M4 and M6 from pin
+# to pin.
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -40,9 +42,12 @@ foreach bterm [$block getBTerms] {
 set pins {}
 foreach group [lsort -integer [dict keys $ordered]] {
     foreach entry [lsort -index 0 [lsort -integer -index 1 [dict get $ordered $group]]] {
-        lappend pins [lindex $entry 2]
+        if {[lindex $entry 2] ne "clk"} {
+            lappend pins [lindex $entry 2]
+        }
     }
 }
+set pins [linsert $pins [expr {[llength $pins] / 2}] clk]
 
 set top    [expr {double([$core yMax]) / $micron}]
 set bottom [expr {double([$core yMin]) / $micron}]
