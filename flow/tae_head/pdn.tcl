@@ -27,8 +27,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 and M6 pairs every 5.4 um, on their own tracks
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+# M6 pairs every 5.4 um and M5 pairs every 2.7 um, on their own tracks.
+# The row rails are only 18 nm wide, so the M5 pitch sets how far a cell
+# draws along them: at 5.4 um the clock leaf buffers dropped 0.51% of VDD
+# against the partition's 0.5% share.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The 5.4 um pitch leaves about 4 um of rows above the last M6 pair, fed
