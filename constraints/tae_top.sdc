@@ -23,10 +23,12 @@ set_case_analysis 0 [get_ports scan_en]
 # The scan clocks stand still in function mode.
 set_case_analysis 0 [get_ports {scan_clk_top scan_clk_h*}]
 
-# The retimed scan enable is 0 from the first cycle of function mode, so
-# every scan flop takes D. Holding the flops' own enable pins keeps the
-# timer and the crossing search off the chain links, which carry no data
-# in this mode. Before the scan swap there are no such flops.
+# Each group's retimed scan enable takes scan_en AND scan_mode, so it is 0
+# from the first edge of function mode and every scan flop takes D. The
+# timer does not carry a constant through a register, so the flops' own
+# enable pins are held here. That keeps the timer and the crossing search
+# off the chain links, which carry no data in this mode and join ring_clk
+# flops to clk flops. Before the scan swap there are no such flops.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
     set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "name == SE"]
