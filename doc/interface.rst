@@ -124,6 +124,11 @@ partition can. Query and gate beats are accepted while a query slot of both
 heads of the pair is free (two slots per head). Within these limits the
 load ingress accepts one beat a cycle.
 
+A row header therefore never waits for a query of the previous row. Once
+the partitions have taken every beat of the previous row, and fewer than
+four rows are outstanding, ``s_load`` takes the header and each of the four
+beats after it on the third ``clk`` edge after it is offered at the latest.
+
 3 Bias stream
 =============
 
@@ -268,11 +273,16 @@ registers keep their values. ``STATUS`` and ``ROWS`` return to 0.
 
 After ``rst_n`` rises, the core domain leaves reset on the second rising
 edge of ``clk``, fetches the settings from the ring domain, and only then
-raises ``s_load_tready`` and ``s_bias_tready``. The fetch crosses to the
-ring clock and back, so at the nominal clocks the ready signals rise about
-30 ``clk`` cycles after ``rst_n``. Both streams must restart
-with a row header. A beat offered in the first cycle after ``rst_n`` rises
-is held by the source and transfers when ``tready`` rises.
+raises ``s_load_tready`` and ``s_bias_tready``. The fetch request is issued
+on the fourth ``clk`` edge after ``rst_n`` rises and is taken by the next
+rising edge of ``ring_clk``. Both ready signals rise on the fourth ``clk``
+edge after the second ``ring_clk`` edge that follows that one, so a beat on
+offer transfers on the fifth. At the nominal clocks this is the 27th to
+37th ``clk`` edge after ``rst_n`` rises. A ``ring_clk`` edge that falls
+within the synchronizer's setup window of the request can take it one
+``ring_clk`` cycle later. Both streams must restart with a row header. A
+beat offered in the first cycle after ``rst_n`` rises is held by the source
+and transfers when ``tready`` rises.
 
 6.2 Ring reset alone
 --------------------
@@ -284,6 +294,11 @@ rises, words on the first two rising edges of ``ring_clk`` are dropped, a
 word on the third may be dropped, and every word from the fourth edge on is
 processed. The ring master therefore sends only idle words in the first
 three cycles.
+
+A ring reset holds neither input stream. A row header offered in the first
+``clk`` cycle after ``ring_rst_n`` rises, on idle streams, transfers on the
+second ``clk`` edge on ``s_load`` (the wake of Section 1) and on the first
+on ``s_bias``.
 
 7 Shared resources
 ==================

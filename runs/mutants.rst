@@ -55,3 +55,134 @@ partition's registered reset has reached it, because its ``disable iff``
 reads that reset. The sign-off bench starts from zeros and gate-level runs
 carry no assertions, so no sign-off run sees it, but a random-start RTL
 run needs the assertion gated until reset has been seen.
+
+============================================
+R18: mutant check after the gated load path
+============================================
+
+The RTL change that gates the load path by the stream's valid (commit
+331cd09) moved the draw. The first run on it, with the bench of that
+commit, caught 25 of 30 over all modules, again one short of the bar, and
+18 of 20 in control logic, with mutant 100 proved equivalent and replaced.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 524 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are listed below with the answer to each.
+
+======  ==================  ===========================================  ===========================================================
+Mutant  Unit                Change                                       Answer
+======  ==================  ===========================================  ===========================================================
+0       ``head_load``,      bit 4 of the port tracker's query count      bench check of the row start wait, caught (``gates``)
+        head 0              stuck at 1
+17      ``clock_reset``     ``scan_mode`` stuck at 1 in the top's        proved equivalent while ``scan_en`` is 0 in function mode,
+                            retimed scan enable                          stands
+18      ``tae_reset_sync``  first stage of the core synchronizer stuck   bench check of the first beats after a core reset, caught
+        (core)              at 1                                         (``core_reset``), and an assertion of the depth
+21      ``head_ctrl``,      ``copy_defer`` inverted as the load          not proved, stands
+        head 3              condition of ``def_slot``
+27      ``head_ctrl``,      busy term cut to the deferred copy and       assertion of the busy term, which the mutant check does
+        head 0              later terms                                  not run, stands
+91      ``head_ctrl``,      ``start`` stuck at 1 as the load condition   proved equivalent, stands
+        head 0              of ``cur_nkm1``
+98      ``head_load``,      wake count no longer counts down             assertion of the wake rule, which the mutant check does
+        head 3                                                           not run, stands
+======  ==================  ===========================================  ===========================================================
+
+Mutant 0 keeps the partition's port tracker in the query phase after a row
+whose query count minus one has bit 4 at 0. The partition then takes the
+next row header only when a query slot frees, up to a whole query later,
+and the load ingress holds the key beats behind it. The interface
+specification (Section 2.3) now bounds this: with the previous row taken
+and fewer than four rows outstanding, the header and the four beats after
+it each transfer by the third ``clk`` edge after they are offered. The
+bench checks every header that follows a row of one or two queries, whose
+query beats go straight into free slots. The longest wait on the RTL is 3
+edges, and 2 in most runs. The mutant waits 40 edges in ``ending``, 113 in
+``ring`` and 520 in ``mixed`` and ``gates``.
+
+Mutant 18 lets the core leave reset one edge early, which the settings
+fetch through the ring clock hid. Section 6.1 of the interface
+specification now gives the exact edges: the request on the fourth ``clk``
+edge after ``rst_n`` rises, and the first beats on the fifth ``clk`` edge
+after the third ``ring_clk`` edge that follows it. The ``core_reset`` run
+places the release so that a ``ring_clk`` edge falls in the middle of the
+cycle before the request, where an early core is taken a ring cycle
+sooner. Both streams then transfer first on edge 36 on the RTL and on
+edge 27 with the mutant. The assertion ``release_on_second_edge`` in the
+synchronizer states the depth for both resets. The ``ring_reset`` run also
+offers both headers in the first ``clk`` cycle after ``ring_rst_n`` rises
+and checks that they transfer on the second (load) and first (bias) edge
+(Section 6.2).
+
+Mutant 27 leaves the busy term with the deferred copy, the bias lines, the
+result owners, the output buffer and the output unit. Those still open
+every gate in time, and heads 1 to 3 keep ``STATUS`` busy, so only the
+partition's ``head_busy`` pin differs. The assertion ``busy_of_work`` in
+``head_ctrl`` requires ``head_busy`` on the edge after every row in
+progress or result to send, and four ``*_gate_open`` assertions require
+each branch's gate to be open for every key stage and copy that loads a
+register on it. The sign-off command reads the RTL without assertions, so
+it still counts the mutant.
+
+Mutants 17 and 91 were proved with SymbiYosys (``abc pdr``). For 17,
+``clock_reset`` and its mutant were compared at every output from a start
+of zeros, under the rule of Section 1 of the interface specification that
+``scan_en`` is 0 whenever ``scan_mode`` is 0. Without that rule the same
+proof fails, since the retimed enable then follows ``scan_en``. For 91, a
+copy of ``head_ctrl`` carries the mutant's ``cur_nkm1`` and bias done line
+as shadow registers, and the proof shows that each equals the original
+wherever it is read: while a query runs, at every key issue, and at the
+stages that ``bl_en`` marks. The same proof with the shadow loaded also
+while a query runs fails. Mutant 21 was argued and not proved. No query
+starts between a deferred copy's decision and the copy itself while the
+buffer stays full, so ``kp_slot[11]`` keeps the deferred query's slot.
+The miter and a shadow copy both ran 10 minutes under ``abc pdr`` without
+an answer, and induction to depth 24 failed for want of invariants on
+``out_owners``.
+
+Mutant 98 leaves the wake count of head 3 at 3, so that head's
+``load_ready`` no longer rests low (interface specification, Section 8).
+Head 2 shares the pair register and still wakes, so no port of the top
+changes. The rule can only be checked at the partition's pins. The
+assertion ``ready_rests_when_idle`` in ``head_load`` requires
+``load_ready`` to be 0 on the edge after four cycles without
+``load_valid``. It fails in every one of the 12 bench runs on a copy with the
+mutant, and passes on the RTL. The sign-off command reads the RTL without
+assertions, so it still counts the mutant.
+
+Every new check was seen to fail once. The row start and core reset checks
+failed on the sign-off command's mutated netlist with mutants 0 and 18.
+The ring reset check failed on a copy of the RTL whose load or bias ingress
+also waited for the ring reset (15 edges against 2 and 1).
+``release_on_second_edge`` failed in every run on a copy with the first
+stage stuck, ``busy_of_work`` in every run on a copy with mutant 27, and
+each ``*_gate_open`` assertion on a copy that held its gate enable at 0.
+
+The command's own runs after the change are given below.
+
+::
+
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 116 s
+            lines 99.724 %, 1445 of 1449; branches 99.669 %, 904 of 907
+    PASS  mutants      2 of 2 items passed, 490 s
+            all 90 % (at least 85), 27 of 30 caught
+            control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The kill rates before and after are compared below.
+
+=============  ===================  =====================
+Draw           Before               After
+=============  ===================  =====================
+all modules    25 of 30 (83.3%)     27 of 30 (90%)
+control logic  18 of 20 (90%)       18 of 20 (90%)
+=============  ===================  =====================
+
+Not checked: mutant 21 has no proof, and the proofs of 17 and 91 were run
+by hand on mutated copies of the RTL, which are not kept, so they cannot
+be repeated from the repository. The
+design's assertions run only in RTL bench runs, not in the mutant check or
+on netlists.

@@ -146,8 +146,15 @@ module tae_tb;
   bit      finishing   = 1'b0;
   realtime limit_ns    = 400000.0;
 
-  always @(posedge clk)
+  realtime clk_edge_ns   = 0.0;
+  realtime clk_period_ns = 1.0666;
+
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (cycle > 0)
+      clk_period_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+  end
 
   function automatic int total_errors();
     return tb_errors + u_score.errors + u_ring.errors;
@@ -166,6 +173,7 @@ module tae_tb;
              test_name, seed, u_score.rows_checked, u_score.queries_checked,
              u_score.beats_checked, u_score.load_beats, u_score.bias_beats,
              u_ring.transactions, cycle, total_errors());
+    $display("row starts: %0d checked, longest wait %0d clk edges", header_checked, header_longest);
     if (total_errors() == 0 && u_score.beats_checked > 0)
       $display("BENCH PASS");
     else
@@ -242,13 +250,15 @@ module tae_tb;
     end
   endtask
 
+  localparam realtime RING_PERIOD_NS = 10.0;
+
   // First edge at 3.3 ns keeps the ring clock off the core clock's grid
   task automatic run_ring_clock();
     #3.3;
     forever begin
       ring_clk = 1'b1;
-      #5.0 ring_clk = 1'b0;
-      #5.0;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
     end
   endtask
 
@@ -339,6 +349,27 @@ module tae_tb;
   longint      header_cycles [$];
   realtime     header_times  [$];
 
+  // Header waits (interface specification, Section 2.3)
+  localparam int HEADER_GROUP = 5;
+  localparam int HEADER_EDGES = 3;
+
+  int          header_watch      = 0;
+  int          header_longest    = 0;
+  int          header_checked    = 0;
+  int          previous_queries  = 0;
+  int          load_rows         = 0;
+  int          load_edges        = 0;
+  int          bias_edges        = 0;
+  int          load_header_edges = 0;
+  int          bias_header_edges = 0;
+
+  // The first row after a core reset has no row before it
+  always @(negedge rst_n) begin
+    previous_queries = 1 << 20;
+    load_rows        = 0;
+    header_watch     = 0;
+  end
+
   task automatic load_idle();
     s_load_tvalid = 1'b0;
     s_load_tdata  = junk512(load_random);
@@ -358,16 +389,37 @@ module tae_tb;
     if (core_abort)
       return;
 
+    // A header after a row of at most two queries, whose query beats all
+    // went straight into free slots, waits for no query of that row
+    if (header)
+      header_watch = (previous_queries <= 2 && load_rows - u_score.rows_since_reset < 4)
+                     ? HEADER_GROUP : 0;
+
     load_header_pending = header;
     s_load_tdata  = data;
     s_load_tuser  = user;
     s_load_tlast  = last;
     s_load_tvalid = 1'b1;
-    do
+    load_edges    = 0;
+    do begin
       @(posedge clk);
-    while (s_load_tready !== 1'b1 && !core_abort);
+      load_edges++;
+    end while (s_load_tready !== 1'b1 && !core_abort);
+
+    if (header_watch > 0 && !core_abort) begin
+      if (load_edges > header_longest)
+        header_longest = load_edges;
+      if (load_edges > HEADER_EDGES)
+        fail($sformatf("beat %0d of a row start waited %0d edges on s_load, limit %0d",
+                       HEADER_GROUP - header_watch, load_edges, HEADER_EDGES));
+      header_watch--;
+      if (header_watch == 0)
+        header_checked++;
+    end
 
     if (header && !core_abort) begin
+      load_header_edges = load_edges;
+      load_rows++;
       header_cycles.push_back(cycle);
       header_times.push_back($realtime);
       if ($realtime - settings_change_ns < 100.0)
@@ -421,6 +473,8 @@ module tae_tb;
     if (row.reserved_after && !core_abort)
       load_beat(junk512(load_random), {1'b0, 3'd5 + 3'(next_random(load_random) % 3)}, 1'b0,
                 1'b0);
+    if (!core_abort)
+      previous_queries = query_count;
   endtask
 
   initial begin : load_driver
@@ -466,9 +520,13 @@ module tae_tb;
     s_bias_tuser  = user;
     s_bias_tlast  = last;
     s_bias_tvalid = 1'b1;
-    do
+    bias_edges    = 0;
+    do begin
       @(posedge clk);
-    while (s_bias_tready !== 1'b1 && !core_abort);
+      bias_edges++;
+    end while (s_bias_tready !== 1'b1 && !core_abort);
+    if (user && !core_abort)
+      bias_header_edges = bias_edges;
     #(drive_ns);
     bias_idle();
   endtask
@@ -707,6 +765,70 @@ module tae_tb;
     check_counters();
   endtask
 
+  // Release with timed first beats (interface specification, Section 6.1)
+  // The release is placed so that a ring_clk edge falls in the middle of the
+  // cycle before the settings request. A core that left reset one edge early
+  // would then be taken a whole ring cycle sooner.
+  task automatic release_core_reset();
+    real     phase;
+    int      whole;
+    int      tries;
+    int      expected;
+    int      first_load;
+    int      first_bias;
+    realtime third_ring_ns;
+    realtime edge_ns    [$];
+    bit      load_ready [$];
+    bit      bias_ready [$];
+
+    tries = 0;
+    do begin
+      @(posedge ring_clk);
+      tries++;
+      phase = ($realtime + RING_PERIOD_NS - clk_edge_ns) / clk_period_ns;
+      whole = int'($floor(phase));
+      phase = phase - whole;
+    end while ((phase < 0.3 || phase > 0.7) && tries < 8);
+    if (tries == 8)
+      fail("no ring_clk edge found in the middle of a clk cycle");
+    repeat (whole - 3) @(posedge clk);
+    #(0.45 * clk_period_ns) rst_n = 1'b1;
+    #(0.3 * clk_period_ns);
+    load_hold = 1'b0;
+    bias_hold = 1'b0;
+
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        repeat (3) @(posedge ring_clk);
+        third_ring_ns = $realtime;
+      end
+      for (int count = 0; count < 48; count++) begin
+        @(posedge clk);
+        edge_ns.push_back($realtime);
+        load_ready.push_back(s_load_tready === 1'b1);
+        bias_ready.push_back(s_bias_tready === 1'b1);
+      end
+    join
+
+    expected   = 0;
+    first_load = 0;
+    first_bias = 0;
+    for (int index = 47; index >= 0; index--) begin
+      if (edge_ns[index] > third_ring_ns)
+        expected = index + 5;
+      if (load_ready[index])
+        first_load = index + 1;
+      if (bias_ready[index])
+        first_bias = index + 1;
+    end
+    $display("core reset: first load beat on clk edge %0d, first bias beat on %0d, expected %0d",
+             first_load, first_bias, expected);
+    if (first_load != expected || first_bias != expected)
+      fail($sformatf("first beats after rst_n rises on clk edges %0d (load) and %0d (bias), expected %0d",
+                     first_load, first_bias, expected));
+  endtask
+
   task automatic test_core_reset();
     write_settings(1'b1, 16'h1A2B, 8'h3C);
     load_gap_pct = 20;
@@ -752,18 +874,7 @@ module tae_tb;
     bias_gap_pct = 0;
     push_row(new_row(0, 20, 18));
     push_row(new_row(1, 17, 5));
-    next_cycle();
-    #(0.2 * period_ns) rst_n = 1'b1;
-    #(0.3 * period_ns);
-    load_hold = 1'b0;
-    bias_hold = 1'b0;
-    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
-      @(posedge clk);
-      if (s_load_tready === 1'b1 || s_bias_tready === 1'b1)
-        fail($sformatf("tready is 1 on edge %0d after rst_n rises", edge_number));
-    end
-    if (s_load_tvalid !== 1'b1 || s_bias_tvalid !== 1'b1)
-      fail("headers were not offered right after the reset");
+    release_core_reset();
 
     wait_idle();
     check_counters();
@@ -817,6 +928,35 @@ module tae_tb;
 
     write_settings(1'b0, 16'h0400, 8'h7F);
     push_row(new_row(0, 16, 3));
+    wait_idle();
+    check_counters();
+    check_registers();
+
+    // Headers offered in the first clk cycle after ring_rst_n rises see
+    // only the load wake (interface specification, Section 6.2)
+    load_hold = 1'b1;
+    bias_hold = 1'b1;
+    push_row(new_row(1, 24, 5));
+    u_ring.align();
+    ring_rst_n = 1'b0;
+    ring_control     = 16'h0001;
+    ring_score_scale = 16'h1000;
+    ring_bias_scale  = 16'h0040;
+    repeat (3) @(posedge ring_clk);
+    #4.1;
+    next_cycle();
+    load_header_edges = 0;
+    bias_header_edges = 0;
+    ring_rst_n = 1'b1;
+    load_hold  = 1'b0;
+    bias_hold  = 1'b0;
+    while (load_header_edges == 0 || bias_header_edges == 0)
+      next_cycle();
+    $display("ring reset: load header on clk edge %0d, bias header on %0d after the offer",
+             load_header_edges, bias_header_edges);
+    if (load_header_edges != 2 || bias_header_edges != 1)
+      fail($sformatf("headers after ring_rst_n rises took %0d (load) and %0d (bias) clk edges, expected 2 and 1",
+                     load_header_edges, bias_header_edges));
     wait_idle();
     check_counters();
     check_registers();

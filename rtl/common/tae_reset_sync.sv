@@ -25,4 +25,22 @@ module tae_reset_sync (
 
   assign reset_out_n = stage2;
 
+  // --------------------------------------------------------------------------
+  // Release depth: the output rises on the second clk edge after the input
+  // rises. The edge count feeds only the assertion and is removed by
+  // synthesis.
+  // --------------------------------------------------------------------------
+  logic [1:0] release_edges;
+
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      release_edges <= 2'd0;
+    end else if (release_edges != 2'd2) begin
+      release_edges <= release_edges + 2'd1;
+    end
+  end
+
+  release_on_second_edge: assert property (@(posedge clk) disable iff (!reset_in_n)
+    reset_out_n == (release_edges == 2'd2));
+
 endmodule

@@ -479,4 +479,25 @@ module head_ctrl (
   bias_byte_of_key: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     kp_valid[8] |-> (bsel_idx == kp_klo[8]) && (kp_klo[8] == $past(kp_klo[7])));
 
+  // --------------------------------------------------------------------------
+  // Busy term: every edge that loads a register on a gated branch finds that
+  // branch's gate open, and head_busy follows every row in progress and
+  // every result still to send (interface specification, Section 8)
+  // --------------------------------------------------------------------------
+  score_gate_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (|kp_valid[9:1]) |-> en_score);
+
+  softmax_gate_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (|kp_valid[12:10]) |-> en_softmax);
+
+  value_gate_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (|kp_valid[15:12]) |-> en_value);
+
+  out_gate_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (cp_m || cp_l || cp_a || cp_b || out_active) |-> en_out);
+
+  busy_of_work: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (row_busy || rd_busy || (out_owners != 2'd0) || ob_full || def_pend || out_active)
+    |=> head_busy);
+
 endmodule

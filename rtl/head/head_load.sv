@@ -384,4 +384,24 @@ module head_load (
   // --------------------------------------------------------------------------
   assign row_busy = ld_valid | (phase != PH_HEADER) | slot_busy[0] | slot_busy[1];
 
+  // --------------------------------------------------------------------------
+  // Wake: load_ready rests low once load_valid has been 0 for four cycles
+  // (interface specification, Section 8). The check waits for the
+  // partition's own reset, because a gate-level start leaves the top's
+  // reset register at a random value.
+  // --------------------------------------------------------------------------
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ready_rests_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (!load_valid && !$past(load_valid) && !$past(load_valid, 2) && !$past(load_valid, 3))
+    |=> !load_ready);
+
 endmodule
