@@ -94,10 +94,13 @@ TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(HEAD_VIEWS) \
                         flow/tae_top/layer_rc.tcl flow/tae_top/post_floorplan.tcl \
                         flow/common/scan_swap.tcl flow/common/kit.mk
 
-$(TOP_STAMPS)/floorplan: FORCE
+$(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(HEAD_VIEWS) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(OPENROAD_EXE) $(FLOW_HOME))
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_NETLIST) $(HEAD_VIEWS)
+# The netlist and the partition's views count by content, through the stamp,
+# so that a synthesis or a view run that gives the same files starts no
+# layout run.
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
