@@ -31,15 +31,25 @@ corner (SS, 0.63 V, 100 C).
 The sizes are listed below. The first estimate was corrected to the
 first synthesis at full size, in which the enabled registers (a flop and
 a multiplexer each, since the kit has no enable flop) and the inverters
-behind the kit's inverting flops take more cells than planned.
+behind the kit's inverting flops take more cells than planned. The clock
+gates of the load path (Section 3.4) then took the place of the gated
+registers' hold multiplexers, about 2,000 cells in each partition and
+3,000 in the top, which gives the planned size of the current netlist. The placed design adds the scan
+flops' growth, the clock trees, repair and about 3,100 hold buffers in
+each partition and 7,300 in the top, most of them at the SRAM inputs and
+on the scan links.
 
-=================  =========  ===============  ================  =========================
-Item               Instances  First estimate   First synthesis   SRAMs
-=================  =========  ===============  ================  =========================
-``tae_head``       4          26,000 each      33,400 each       4 x ``fakeram_256x128``
-``tae_top`` logic  1          12,000           19,100            8 x ``fakeram_256x128``
-Engine                        116,000          152,500           24
-=================  =========  ===============  ================  =========================
+=================  =========  ===============  ================  ===============  ==================  =========================
+Item               Instances  First estimate   First synthesis   Synthesis, now   Placed, now         SRAMs
+=================  =========  ===============  ================  ===============  ==================  =========================
+``tae_head``       4          26,000 each      33,400 each       31,400 each      37,200 each         4 x ``fakeram_256x128``
+``tae_top`` logic  1          12,000           19,100            16,100           28,700              8 x ``fakeram_256x128``
+Engine                        116,000          152,500           141,600          177,400             24
+=================  =========  ===============  ================  ===============  ==================  =========================
+
+Placed counts are logic cells of the final layouts (run R21), without the
+tap cells (1,919 in each partition and 5,426 in the top) and without fill
+and decap cells.
 
 The lane count ``LANES`` is 16. Only 8 and 16 divide the 32 channels, and
 the throughput target of Section 2.2 holds only at 16.
