@@ -109,9 +109,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 # ----------------------------------------------------------------------------
 
 # ps. Hold at FF read up to 7 ps worse once routed and extracted at each
-# corner than on the global routes, so the top keeps 10 where the
-# partition keeps 5.
-export SETUP_SLACK_MARGIN = 0
+# corner than on the global routes, and function setup 3 ps worse, so the
+# top keeps 10 of each where the partition keeps 5 of hold.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 
 # Further options of hold repair come from the tool include (tools/flow.mk)

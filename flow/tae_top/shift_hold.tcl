@@ -40,7 +40,11 @@ estimate_parasitics -global_routing
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty HOLD_REPAIR_ARGS]
+# The setup margin covers the few ps by which these estimates read better
+# than the extraction at sign-off, where hold buffers on a bias input had
+# cost 2 ps of function setup.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 
 foreach scene {slow fast shift_slow shift_fast} {
     puts [format "Scene %-10s worst setup %8.1f ps, worst hold %8.1f ps" $scene \
