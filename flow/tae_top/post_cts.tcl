@@ -103,6 +103,105 @@ read_sdc $::env(TOP_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers clocked early
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 53 ps of their mean
+# clock arrival. The tree clocks the bias ingress's input registers in the
+# middle of the spine about 55 ps after that mean, and the load ingress's
+# registers behind their gates well before it. The port registers of each
+# leaf that arrive more than 15 ps before the mean get a buffer of their
+# own after that leaf, which raises the mean toward the late ones.
+proc clk_arrival {pin} {
+    set names {}
+    foreach clock [get_property $pin clocks] {
+        lappend names [get_full_name $clock]
+    }
+    if {"clk" ni $names} {
+        return ""
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+proc port_arrivals {} {
+    set instances {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend instances [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 64 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            lappend instances [get_full_name [get_cells -of_objects $start]]
+        }
+    }
+    set arrivals {}
+    foreach name [lsort -unique $instances] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin ne ""} {
+            set arrival [clk_arrival $pin]
+            if {$arrival ne ""} {
+                dict set arrivals $name $arrival
+            }
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        utl::error FLW 952 "post cts: no port register on clk"
+    }
+    return $arrivals
+}
+
+proc spread {arrivals} {
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set early 0.0
+    set late 0.0
+    dict for {name arrival} $arrivals {
+        set early [expr {min($early, $arrival - $mean)}]
+        set late  [expr {max($late, $arrival - $mean)}]
+    }
+    return [list $mean $early $late]
+}
+
+set port_arrival [port_arrivals]
+lassign [spread $port_arrival] mean early late
+puts [format "Port registers: %d on clk, mean %.1f ps, %+.1f to %+.1f ps about it" \
+    [dict size $port_arrival] $mean $early $late]
+
+set early_leaves {}
+dict for {name arrival} $port_arrival {
+    if {$arrival < $mean - 15.0} {
+        dict lappend early_leaves [[[$block findInst $name] findITerm CLK] getNet] $name
+    }
+}
+set buffered 0
+dict for {leaf names} $early_leaves {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        lappend pins [get_pins $name/CLK]
+        lassign [[$block findInst $name] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $names]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins \
+        -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+        -buffer_name port_clock_$buffered -net_name port_clock_$buffered
+    incr buffered
+}
+estimate_parasitics -placement
+
+lassign [spread [port_arrivals]] mean early late
+puts [format "Port registers: %d leaves buffered, now mean %.1f ps, %+.1f to %+.1f ps about it" \
+    $buffered $mean $early $late]
+
 # Arrival at the top's registers, and at the partitions' flops through
 # their timing views
 report_clock_latency -include_internal_latency -clock clk
