@@ -16,21 +16,21 @@ tae_head,setup_slack_ns,0.023608
 tae_head,synth_cells,31373
 tae_head,timed_endpoints,39293
 tae_head,wire_length_um,234751
-tae_top,bench_idle_end_ns,287652
-tae_top,bench_idle_start_ns,284454
-tae_top,bench_peak_end_ns,178096
-tae_top,bench_peak_start_ns,169365
+tae_top,bench_idle_end_ns,287654
+tae_top,bench_idle_start_ns,284456
+tae_top,bench_peak_end_ns,178098
+tae_top,bench_peak_start_ns,169367
 tae_top,bench_row_cycles,132113
-tae_top,cell_area_um2,4186.3
-tae_top,core_area_um2,94433.6
-tae_top,die_area_um2,95782.9
-tae_top,excepted_endpoints,198
+tae_top,cell_area_um2,4205.35
+tae_top,core_area_um2,94901.1
+tae_top,die_area_um2,96253.2
+tae_top,excepted_endpoints,190
 tae_top,exceptions,14
-tae_top,hold_slack_ns,0.008251
+tae_top,hold_slack_ns,0.008522
 tae_top,max_delays_ns,11.0666
 tae_top,period_ns,1.0666
-tae_top,power_mw,284.619
-tae_top,setup_slack_ns,0.024818
-tae_top,synth_cells,19090
-tae_top,timed_endpoints,36167
-tae_top,wire_length_um,482772
+tae_top,power_mw,295.574
+tae_top,setup_slack_ns,0.020924
+tae_top,synth_cells,16213
+tae_top,timed_endpoints,36193
+tae_top,wire_length_um,474079

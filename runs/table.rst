@@ -33,4 +33,15 @@ R14  e370776  tae_top   routed, sign-off layout groups  +17.7     0         -92 
 R15  d78fe3c  tae_top   routed, flow report             +21.5     0         +7.6         8 tracks  0    4,345       top-layout.rst
 R16  d78fe3c  tae_top   sign-off, whole run             +24.8     0         +8.3         \-        0    4,186       top-signoff.rst
 R17  f4ef143  engine    flat timing, SS and FF          -199.6    -397.6    +0.4         \-        \-   \-          top-signoff.rst
+R18  f37b3d2  engine    mutants, bench, coverage        \-        \-        \-           \-        \-   \-          mutants.rst
+R19  69393b8  tae_head  sign-off, whole run             +21.9     0         +2.3         \-        0    5,648       closure.rst
+R20  d78fe3c  engine    clock breakdown, tree trials    \-        \-        \-           \-        \-   \-          clock-trees.rst
+R21  075bcae  engine    routed, flat timing             +17.5     0         +4.5         \-        0    \-          clock-trees.rst
+R22  c974cf9  engine    sign-off, power and IR          \-        \-        \-           \-        \-   \-          closure.rst
+R23  574e000  engine    own checks, final databases     +12.2     0         -2.6         \-        \-   \-          closure.rst
+R24  a50b7fd  tae_head  sign-off, whole run, recorded   +23.6     0         +7.8         \-        0    5,616       closure.rst
+R25  0d8654b  tae_top   sign-off, stopped at slack      -2.0      -5.3      \-           \-        \-   \-          closure.rst
+R26  c923403  tae_top   sign-off, whole run, recorded   +3.9      0         +7.5         \-        0    4,176       closure.rst
+R27  574e000  tae_top   sign-off, whole run, recorded   +20.9     0         +8.5         \-        0    4,205       closure.rst
+R28  574e000  engine    abstract against flat           \-        \-        \-           \-        \-   \-          closure.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
