@@ -22,8 +22,9 @@ HEAD_VIEWS     := $(HEAD_RESULTS)/tae_head.lef $(HEAD_RESULTS)/tae_head_slow.lib
                   $(HEAD_RESULTS)/tae_head_typ.lib $(HEAD_RESULTS)/tae_head_fast.lib
 
 # The layout flow takes the netlist from synthesis as its own, so its two
-# synthesis outputs are marked old and never remade.
-HEAD_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# synthesis outputs are marked old and never remade. Its stages run one at
+# a time under any -j, since two of them given in one call race.
+HEAD_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath $(HEAD_CONFIG)) WORK_HOME=$(HEAD_WORK) \
                  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
                  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
@@ -144,6 +145,10 @@ $(HEAD_RESULTS)/5_route.odb: $(HEAD_RESULTS)/4_cts.odb
 
 $(HEAD_RESULTS)/6_final.odb: $(HEAD_RESULTS)/5_route.odb
 	$(HEAD_FLOW_MAKE) do-finish do-gds
+
+# The final stage also writes the extraction.
+$(HEAD_RESULTS)/6_final.spef: $(HEAD_RESULTS)/6_final.odb
+	@test -f $@
 
 $(HEAD_FINAL)/tae_head.%: $(HEAD_RESULTS)/6_final.odb
 	@mkdir -p $(HEAD_FINAL)

@@ -28,11 +28,11 @@ HEAD_LEF      ?= $(HEAD_RESULTS)/tae_head.lef
 HEAD_LIB_SLOW ?= $(HEAD_RESULTS)/tae_head_slow.lib
 HEAD_LIB_FAST ?= $(HEAD_RESULTS)/tae_head_fast.lib
 HEAD_VIEWS    := $(HEAD_LEF) $(HEAD_LIB_SLOW) $(HEAD_LIB_FAST)
-HEAD_GDS      ?= $(abspath build/tae_head/final/tae_head.gds)
+HEAD_GDS      ?= build/tae_head/final/tae_head.gds
 
 # The layout flow takes the netlist from synthesis as its own, so its two
 # synthesis outputs are marked old and never remade.
-TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
                 OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
                 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
@@ -168,6 +168,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(HEAD_GDS)
 	$(TOP_FLOW_MAKE) do-finish do-gds
+
+# The final stage also writes the extraction.
+$(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb
+	@test -f $@
 
 $(TOP_FINAL)/tae_top.%: $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(TOP_FINAL)
