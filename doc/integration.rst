@@ -77,13 +77,13 @@ and FF) as ``-reference_pin`` and need no such library. The driving cell
 is named without its library, so a file reads at any corner.
 
 The checks that ``make handoff`` runs are listed below, with their results
-on the final databases in the build (the partition of R10 and the top
-rebuilt at commit 935ef72).
+on the final databases (the partition of R24 and the top of R27, commit
+574e000).
 
 =======================  ==============================================  ===================================
 Check                    Condition                                       Result
 =======================  ==============================================  ===================================
-GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 391,797 shapes and 494,486
+GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 385,853 shapes and 504,477
                          and that cell equals the partition's own GDS    references in each
                          element for element
 Placed structures        every placed structure is defined and holds     pass, with the SRAM as noted below
@@ -126,25 +126,25 @@ The port budgets count from the mean clock arrival at the top's port
 registers, so the chip's tree must deliver ``clk`` to the engine's ``clk``
 pin early by that insertion delay relative to the registers at the other
 end of each stream. The insertion delays at SS in function mode are given
-below (run R17, late arrival after the ``clk`` port).
+below (run R23, late arrival after the ``clk`` port).
 
 =========================  =====  ========  =========  ========
 Registers                  Count  Min (ps)  Mean (ps)  Max (ps)
 =========================  =====  ========  =========  ========
-stream port registers      1438   494.0     528.1      545.0
-every top register         5972   488.8     511.0      545.0
-``u_head0`` registers      6310   481.8     490.8      499.1
-``u_head1`` registers      6310   484.3     493.3      501.5
-``u_head2`` registers      6310   496.2     505.2      513.5
-``u_head3`` registers      6310   498.5     507.5      515.7
+stream port registers      1440   449.3     482.7      520.9
+every top register         5974   443.5     470.3      522.5
+``u_head0`` registers      6312   414.0     420.2      428.3
+``u_head1`` registers      6312   416.3     422.6      430.6
+``u_head2`` registers      6312   452.8     459.0      467.0
+``u_head3`` registers      6312   450.8     457.1      465.1
 =========================  =====  ========  =========  ========
 
-The chip's tree must therefore match an insertion of 528 ps at SS at the
+The chip's tree must therefore match an insertion of 483 ps at SS at the
 engine's stream port registers. The specification's limit of 250 ps there
 is missed, because the top's tree balances the port registers to the
 partitions. The written function-mode SDC names as the reference of the
 budgets the top register nearest the mean arrival of all the top's
-registers, which lies about 17 ps before the port registers' mean.
+registers, which lies about 12 ps before the port registers' mean.
 
 3.3 Port budgets
 ----------------
@@ -216,16 +216,16 @@ pattern        checkerboard, VDD where column plus row is even
 bumps          18 VDD and 17 VSS, 16 um pads
 =============  ============================================================
 
-The power figures are given below (run R13, typical corner, at 0.70 V).
+The power figures are given below (run R23, typical corner, at 0.70 V).
 The static drop is the sum of both levels at 1.25 times the peak power,
 against 3% per rail.
 
 ==========================  ===========  ===========
 Figure                      Function     Shift
 ==========================  ===========  ===========
-peak power                  248 mW       24.2 mW
-static drop, VDD            2.57%        0.43%
-static drop, VSS            2.42%        0.35%
+peak power                  231.7 mW     24.2 mW
+static drop, VDD            2.10%        0.52%
+static drop, VSS            2.44%        0.42%
 ==========================  ===========  ===========
 
 These figures assume 7 mW for each SRAM while it is read or written and
@@ -242,17 +242,17 @@ every partition pin by port group. It writes
 ``build/flat/abstract_compare.rpt``. It fails on a pin that the abstract
 reads as met or does not time while the flat partition misses it, on a
 group without pins or timed on neither side, and on a figure file that is
-missing or cannot be read. The largest differences on the databases of
-Section 2 are given below, as the abstract's slack less the flat one.
+missing or cannot be read. The largest differences on the final databases
+(run R28) are given below, as the abstract's slack less the flat one.
 
 ======  =========================================  ===============  ====================
 Group   Pins                                       Largest (ps)     Where
 ======  =========================================  ===============  ====================
-load    ``load_*``                                 -4.3             setup, func SS
-bias    ``bias_*``                                 +2.4             hold, shift SS
-result  ``res_*``                                  -3.1             setup, shift FF
-status  ``rst_n``, ``head_busy``                   -6.8             hold, func SS
-scan    ``scan_*``                                 +468.3           setup, shift SS
+load    ``load_*``                                 -2.0             setup, func SS
+bias    ``bias_*``                                 -2.4             setup, func SS
+result  ``res_*``                                  -7.1             setup, shift FF
+status  ``rst_n``, ``head_busy``                   -1.6             setup, func FF
+scan    ``scan_*``                                 +385.0           setup, shift SS
 ======  =========================================  ===============  ====================
 
 On the register-to-register groups the abstract is within 7 ps of the
@@ -260,18 +260,15 @@ flat partition. The large differences on the scan pins come from the port
 budgets, not from the abstract. With the partitions as abstracts the mean
 clock arrival is taken over the top's registers alone, and in shift over
 no register at all for the partitions' scan clocks, while the flat engine
-takes it over the partitions' registers too, which are clocked about 470
-ps after the scan clock port.
+takes it over the partitions' registers too, which are clocked about 420
+to 460 ps after the clock port.
 
 The abstract is written in function mode, where ``scan_en`` is held at 0,
-so it has no arc on ``scan_en``. On the databases of Section 2 the flat
-partition misses function setup at SS on that pin by 555.4 ps
-(``u_head3``), 99.6 ps (``u_head0``) and 8.2 ps (``u_head1``), on the path
-from the top's retimed scan enable, and the check fails. The RTL of commit
-331cd09 takes ``scan_en`` AND ``scan_mode`` into the partition's retiming
-register, which removes the path in function mode. That must be confirmed
-on the next final run. In shift the path into ``scan_en`` is timed by
-flat timing only.
+so it has no arc on ``scan_en``. The partition's retiming register takes
+``scan_en`` AND ``scan_mode``, so in function mode the path from the
+top's retimed scan enable is constant in the flat engine too, and the
+check passes (R28). In shift the path into ``scan_en`` is timed by flat
+timing only, with 978 ps of slack or more.
 
 7 Checks of the views
 =====================
@@ -301,6 +298,6 @@ Figure                                  Basis
 every slack and timing view             the SRAM has a typical Liberty view only, derated by
                                         10% at every corner
 power and static drop (Section 5)       the specification's SRAM power, not a measured one
-clock insertion (Section 3.2)           run R17, before the final run
-abstract differences (Section 6)        databases before the final run
+clock insertion (Section 3.2)           run R23, the SRAM's typical view
+abstract differences (Section 6)        run R28, the SRAM's typical view
 ======================================  =======================================================
