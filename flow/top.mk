@@ -65,7 +65,8 @@ floorplan-check:     $(FLOORPLAN_CHECKS)/tae_head.txt
 # Synthesis, with the partition as a black box
 # ----------------------------------------------------------------------------
 
-$(TOP_STAMPS)/synth: FORCE
+# The stamp covers the partition's slow view, so it waits for that view.
+$(TOP_STAMPS)/synth: $(HEAD_LIB_SLOW) FORCE
 	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(HEAD_LIB_SLOW) tools/synth.tcl flow/common/kit.mk,$(SYNTHESIZE) $(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth $(HEAD_LIB_SLOW)
