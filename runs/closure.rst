@@ -76,7 +76,18 @@ partition utilization     53.9% after detailed placement (53 to 55%)            
 channels                  11.166 um (at most 12 um)                              pass
 chain balance             3.5% (at most 5%)                                      pass
 clock levels              stream port registers 449.3 to 520.9 ps (250 ps)       fail
+idle power                6.78 mW of 63.65 mW, 10.7% (15%)                       pass
+IR, function, 1.25 x      2.10% VDD, 2.44% VSS (3%), partition 0.23% at peak     pass
+IR, shift, 1.25 x         0.52% VDD, 0.42% VSS (3%)                              pass
 ========================  =====================================================  =======
+
+Idle power fell from 24.3% of peak (R13) to 10.7%. While the engine waits
+for a row each partition now draws 0.91 mW (from 3.19), and the top 3.16
+mW (from 6.74). The top's remaining idle power is its free clock tree and
+the registers of the register node, the bias ingress and the result
+merge, which stay on ungated branches. The own IR script reads the
+workload's peak window of this same top (R22 read the databases before
+the port register change).
 
 The function-mode flat path of R17 (the top's retimed scan enable into the
 partitions' scan enable flops) is now constant in every view. The clock

@@ -63,3 +63,41 @@ an estimate. The simulated top netlist was the 10:05 final and the
 analysis read the 10:19 final, which differs by about 220 buffers, so the
 figures need a rerun on the top's next final. Current density and an SS
 IR figure were not analysed.
+
+=========================================
+R23: idle power and IR on the final design
+=========================================
+
+The same scripts ran on the final netlists and layouts (partition of
+c974cf9, top of 574e000), with the workload's windows of the final bench
+(peak 169,366.9 to 178,098.5 ns, idle 284,456.5 to 287,654.5 ns). The
+simulated top netlist is the one that the analysis read.
+
+==============  ========  ========  ==========
+Level           Peak mW   Idle mW   Idle share
+==============  ========  ========  ==========
+each partition  14.93     0.91      6.1%
+top cells       3.89      3.16      81.2%
+engine          63.65     6.78      10.7%
+==============  ========  ========  ==========
+
+The engine meets 15%. The drops at 1.25 times the peak power are listed
+below, with the worst pin of each rail and level.
+
+======  ====  ===================  ===================  ============  ======
+Mode    Rail  Partition            Top                  Sum, 1.25 x   Limit
+======  ====  ===================  ===================  ============  ======
+func    VDD   2.00 mV, 0.286%      12.70 mV, 1.814%     2.100%        3%
+func    VSS   1.75 mV, 0.250%      15.30 mV, 2.186%     2.436%        3%
+shift   VDD   0.37 mV, 0.052%      3.26 mV, 0.466%      0.519%        3%
+shift   VSS   0.29 mV, 0.042%      2.64 mV, 0.378%      0.419%        3%
+======  ====  ===================  ===================  ============  ======
+
+At the peak power itself the partition's drop is 0.229% VDD and 0.200%
+VSS against its 0.5% share, and the top's 1.451% VDD and 1.748% VSS
+against 1.9%. The power of each case was 231.7 mW in function (top cells
+3.9 mW, SRAMs 56 mW, partitions 171.8 mW) and 24.2 mW in shift (top cells
+3.3 mW, SRAMs 2.4 mW idle, partitions 18.5 mW), before the scaling. The
+SRAM figures are the specification's assumption, so every figure here is
+an estimate. No drop map was drawn, and current density and an SS IR
+figure were not analysed.
