@@ -44,4 +44,5 @@ R25  0d8654b  tae_top   sign-off, stopped at slack      -2.0      -5.3      \-  
 R26  c923403  tae_top   sign-off, whole run, recorded   +3.9      0         +7.5         \-        0    4,176       closure.rst
 R27  574e000  tae_top   sign-off, whole run, recorded   +20.9     0         +8.5         \-        0    4,205       closure.rst
 R28  574e000  engine    abstract against flat           \-        \-        \-           \-        \-   \-          closure.rst
+R29  0d5dca6  engine    clean checkout, make signoff    +20.9     0         +7.8         \-        0    \-          clean-run.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================

@@ -1,0 +1,57 @@
+.. ============================================================================
+.. clean-run.rst
+.. Sign-off and hand-off from a clean checkout
+.. ============================================================================
+
+==========================================
+R29: sign-off from a clean checkout
+==========================================
+
+A fresh clone of commit 0d5dca6, with an empty build folder, ran::
+
+    make -j3 -k signoff handoff SIGNOFF_JOBS=8
+
+It rebuilt both levels from the committed files to GDS, ran the sign-off
+command on each level and the own checks, and built the hand-off views,
+in 62 minutes and 54 seconds. The final netlists and DEFs of both levels
+and both synthesized netlists are the same as those of the working build
+that R23, R24 and R27 read (compared without their tool stamp lines).
+
+============================  ==============================================  ==========
+Step                          Result                                          Verdict
+============================  ==============================================  ==========
+sign-off, ``tae_head``        29 passed, figures recorded by R24 held         PASS
+sign-off, ``tae_top``         30 passed, figures recorded by R27 held         PASS
+scan shift simulation         20 of 20 chains                                 pass
+reset X check                 RTL, partition and top                          pass
+flat timing                   function hold -2.6 ps at FF on six bias inputs  fail
+clock levels                  stream port registers 449.3 to 520.9 ps         fail
+SLVT share                    7.4%                                            pass
+idle power                    10.7% of peak                                   pass
+IR drop                       2.10% VDD, 2.44% VSS function, 0.52% and 0.42%  pass
+                              shift, at 1.25 x peak
+floorplan                     22 checks                                       pass
+hand-off views                every view and its checks                       pass
+============================  ==============================================  ==========
+
+The verdict lines of the two sign-off runs are given below::
+
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The two failed own checks are the items of ``signoff/pending``, with the
+figures of R23, and the make run ends with their failure (exit 2). Every
+figure agrees with the README.
+
+A first clean run, at commit e1cbf2b, stopped after two minutes. Under
+``make -j3`` the top's final stage named the partition's GDS by an
+absolute path that no rule made, the hand-off and power checks waited on
+the final extraction, which no rule named, and the layout flow ran its
+finish and GDS stages side by side and read a DEF not yet written.
+Commit 0d5dca6 fixed these. In R29 the top's synthesis stamp was taken
+before the partition's view existed, so the flat timing step synthesized
+the top again, to the same netlist, while the top's sign-off ran. The
+commit after 0d5dca6 makes the stamp wait for the view. Neither changes a
+result.
+
+Not run: ``signoff run --release`` on either level.
