@@ -82,8 +82,8 @@ R-16   Back-to-back rows need not leave all heads      serious    The load ingre
        idle together, so a setting that waits for                  into every header that it forwards, and the
        idle can be held off for as long as traffic                 idle condition is removed
        lasts
-R-17   Output budgets counted from the ``clk`` port    serious    Port budgets count from the mean clock          ``make clock-levels``; open at 452
-       leave about 96 ps after twelve stages of                    arrival at the port registers, and the port     to 525 ps against 250 ps (pending
+R-17   Output budgets counted from the ``clk`` port    serious    Port budgets count from the mean clock          ``make clock-levels``; open at 449
+       leave about 96 ps after twelve stages of                    arrival at the port registers, and the port     to 521 ps against 250 ps (pending
        clock insertion                                             registers sit on an early branch of the         row ``port_clock_insertion``)
                                                                    top's tree with an insertion limit
 =====  ==============================================  =========  ==============================================  ====================================
