@@ -54,4 +54,9 @@ the top again, to the same netlist, while the top's sign-off ran. The
 commit after 0d5dca6 makes the stamp wait for the view. Neither changes a
 result.
 
-Not run: ``signoff run --release`` on either level.
+R30 ran ``signoff run signoff/tae_head.toml --release -j 8`` on the
+partition of the working build (the same layout) in 27 minutes::
+
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: ``signoff run --release`` on the top.

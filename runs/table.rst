@@ -45,4 +45,5 @@ R26  c923403  tae_top   sign-off, whole run, recorded   +3.9      0         +7.5
 R27  574e000  tae_top   sign-off, whole run, recorded   +20.9     0         +8.5         \-        0    4,205       closure.rst
 R28  574e000  engine    abstract against flat           \-        \-        \-           \-        \-   \-          closure.rst
 R29  0d5dca6  engine    clean checkout, make signoff    +20.9     0         +7.8         \-        0    \-          clean-run.rst
+R30  7331ca9  tae_head  sign-off, release bars          +23.6     0         +7.8         \-        0    5,616       clean-run.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
