@@ -46,8 +46,17 @@ $(FLAT_BUILD)/parasitics/tae_top.spef: $(FLAT_TOP_DEF) $(HEAD_LEF) scripts/flat_
 
 FLAT_LIBS_slow := $(SS_LIBS)
 FLAT_LIBS_fast := $(subst _SS_,_FF_,$(SS_LIBS))
-FLAT_SDC_func  := constraints/tae_top.sdc
-FLAT_SDC_shift := constraints/tae_top_shift.sdc
+
+# The flat engine reads the top's constraints as handed off, in plain SDC
+# (the hand-off rules build them). There every port budget names the top
+# register that lay nearest the mean clock arrival over the top's own
+# registers, with the partitions as their views, as sign-off reads the
+# top. The committed SDC, read flat, would take the mean over the
+# partitions' registers too: 25 ps earlier at SS in R23, which moves every
+# port budget of the engine and is not the anchor that the top's
+# specification times against or that integration receives.
+FLAT_SDC_func  := build/handoff/tae_top_func.sdc
+FLAT_SDC_shift := build/handoff/tae_top_shift.sdc
 
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_HEAD_NETLIST) $(FLAT_HEAD_SPEF) \
                scripts/flat_timing_load.tcl tools/sta.mk
