@@ -85,6 +85,7 @@ own-checks: head-final top-final
 	  "vt-share|$(MAKE) vt-share" \
 	  "idle-power|$(MAKE) idle-power" \
 	  "ir-drop|$(MAKE) ir-drop" \
+	  "drop-maps|$(MAKE) drop-maps" \
 	  "floorplan|$(MAKE) top-floorplan-check floorplan-check"
 
 # ----------------------------------------------------------------------------

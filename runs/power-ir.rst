@@ -99,5 +99,35 @@ against 1.9%. The power of each case was 231.7 mW in function (top cells
 3.9 mW, SRAMs 56 mW, partitions 171.8 mW) and 24.2 mW in shift (top cells
 3.3 mW, SRAMs 2.4 mW idle, partitions 18.5 mW), before the scaling. The
 SRAM figures are the specification's assumption, so every figure here is
-an estimate. No drop map was drawn, and current density and an SS IR
-figure were not analysed.
+an estimate. Current density and an SS IR figure were not analysed.
+
+The workload run on these final netlists read ``FIGURE row_cycles
+132113`` with ``BENCH PASS``, the same row period as the RTL (target
+133,000).
+
+Drop maps
+=========
+
+``make drop-maps`` draws one picture per level and mode from the pin
+voltages of the analyses above (``scripts/drop_map.py``; the pictures are
+generated files). VDD is on the left and VSS on the right, each binned
+into pixels of 0.97 um (partition) or 2.02 um (top) that show the largest
+drop of any cell supply pin inside them, over the four copies for the
+partition. Blue is no drop and red the largest drop of the picture, given
+below; the bar under the panels runs from 0 to that drop. Dark grey has
+no cell pin: the SRAMs on the partition's east side, and at the top the
+partitions and bias SRAMs, whose own pins show as single points.
+
+================================  ===========  ============================================
+Picture                           Scale, 0 to  Worst pins
+================================  ===========  ============================================
+``runs/drop_tae_head_func.png``   2.00 mV      VDD (23.1, 62.4) um, VSS (24.4, 81.5) um
+``runs/drop_tae_head_shift.png``  0.37 mV      VDD (35.2, 139.1) um, VSS (35.9, 142.6) um
+``runs/drop_tae_top_func.png``    15.30 mV     VDD (154.2, 85.0) um, VSS (103.5, 128.0) um
+``runs/drop_tae_top_shift.png``   3.26 mV      VDD (155.1, 358.8) um, VSS (110.7, 275.4) um
+================================  ===========  ============================================
+
+In the partition the drop spreads over the logic rows on its west side;
+at the top it lies on the spine and the horizontal channel, the only
+places with top cells. ``make drop-map-bad`` shows the script refusing a
+voltage file cut short inside a line.

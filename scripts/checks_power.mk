@@ -235,3 +235,47 @@ ir-drop-bad: $(POWER_BUILD)/peak.saif $(IR_RESULTS)
 	@if tclsh scripts/ir_drop_report.tcl $(IR_LIMIT_PCT) $(IR_PARTITION_PCT) $(IR_TOP_PCT) \
 	    $(POWER_BUILD)/bad/tae_head.func.txt $(filter-out %/tae_head.func.txt,$(IR_RESULTS)); then \
 	  echo "IR drop check did not fail on $(IR_BAD)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------------
+
+# One small picture per level and mode, drawn from the pin voltages of the
+# IR analyses above (1.25 times the peak power), VDD and VSS side by side.
+# The partition's picture takes the worst of its four copies at each point.
+# The pictures are generated files, committed in runs/ with this rule and
+# scripts/drop_map.py as their generator.
+.PHONY: drop-maps drop-map-bad
+
+DROP_MAPS := $(foreach level,tae_head tae_top,$(foreach mode,func shift,runs/drop_$(level)_$(mode).png))
+DROP_DEF_tae_head := $(HEAD_FINAL)/tae_head.def
+DROP_DEF_tae_top  := $(TOP_FINAL)/tae_top.def
+DROP_CSVS = $(wildcard $(POWER_BUILD)/ir/$(1).$(2).*.$(3).csv)
+
+drop-maps: $(DROP_MAPS)
+
+# runs/drop_LEVEL_MODE.png
+runs/drop_%.png: $(IR_RESULTS) scripts/drop_map.py
+	@level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); mode=$(word 3,$(subst _, ,$*)); \
+	  def=$$([ $$level = tae_head ] && echo $(DROP_DEF_tae_head) || echo $(DROP_DEF_tae_top)); \
+	  klayout -zz -r scripts/drop_map.py -rd def=$$def -rd supply=$(POWER_SUPPLY_V) -rd out=$@.new.png \
+	    -rd vdd="$$(ls $(POWER_BUILD)/ir/$$level.$$mode.*.VDD.csv | tr '\n' ' ')" \
+	    -rd vss="$$(ls $(POWER_BUILD)/ir/$$level.$$mode.*.VSS.csv | tr '\n' ' ')" \
+	    | tee $(POWER_BUILD)/drop_$*.txt; \
+	  if ! grep -q '^DROP MAP scale' $(POWER_BUILD)/drop_$*.txt || [ ! -s $@.new.png ]; then \
+	    rm -f $@.new.png; exit 1; fi
+	@mv $@.new.png $@
+
+# The map must refuse a voltage file cut short inside a line.
+drop-map-bad: $(IR_RESULTS) scripts/drop_map.py
+	@mkdir -p $(POWER_BUILD)/bad
+	@rm -f $(POWER_BUILD)/bad/cut.png
+	@head -c 20000 $(POWER_BUILD)/ir/tae_top.func.top.VDD.csv | sed '$$ s/,[^,]*,[^,]*$$//' \
+	    > $(POWER_BUILD)/bad/cut.VDD.csv
+	@klayout -zz -r scripts/drop_map.py -rd def=$(DROP_DEF_tae_top) -rd supply=$(POWER_SUPPLY_V) \
+	    -rd out=$(POWER_BUILD)/bad/cut.png -rd vdd=$(POWER_BUILD)/bad/cut.VDD.csv \
+	    -rd vss=$(POWER_BUILD)/ir/tae_top.func.top.VSS.csv > $(POWER_BUILD)/bad/cut.txt 2>&1; \
+	  grep -m1 'DROP MAP ERROR' $(POWER_BUILD)/bad/cut.txt; \
+	  if ! grep -q 'DROP MAP ERROR' $(POWER_BUILD)/bad/cut.txt || [ -e $(POWER_BUILD)/bad/cut.png ]; then \
+	    echo "drop map did not refuse the cut file"; exit 1; fi; \
+	  echo "drop map refused the cut file, as it must"
