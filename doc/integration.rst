@@ -238,12 +238,14 @@ idle in shift.
 ``make abstract-compare`` times the top in both modes at SS and FF, once
 with the partitions as ``tae_head_slow.lib`` and ``tae_head_fast.lib`` and
 once as their netlist and SPEF, and compares the setup and hold slack of
-every partition pin by port group. It writes
-``build/flat/abstract_compare.rpt``. It fails on a pin that the abstract
-reads as met or does not time while the flat partition misses it, on a
-group without pins or timed on neither side, and on a figure file that is
-missing or cannot be read. The largest differences on the final databases
-(run R28) are given below, as the abstract's slack less the flat one.
+every partition pin by port group. Both sides read the top's plain SDC of
+Section 2, so that the port budgets refer to the same register on both.
+It writes ``build/flat/abstract_compare.rpt``. It fails on a pin that the
+abstract reads as met or does not time while the flat partition misses
+it, on a group without pins or timed on neither side, and on a figure
+file that is missing or cannot be read. The largest differences on the
+final databases (run R31) are given below, as the abstract's slack less
+the flat one.
 
 ======  =========================================  ===============  ====================
 Group   Pins                                       Largest (ps)     Where
@@ -252,22 +254,25 @@ load    ``load_*``                                 -2.0             setup, func 
 bias    ``bias_*``                                 -2.4             setup, func SS
 result  ``res_*``                                  -7.1             setup, shift FF
 status  ``rst_n``, ``head_busy``                   -1.6             setup, func FF
-scan    ``scan_*``                                 +385.0           setup, shift SS
+scan    ``scan_*``                                 -1.4             setup, shift SS
 ======  =========================================  ===============  ====================
 
-On the register-to-register groups the abstract is within 7 ps of the
-flat partition. The large differences on the scan pins come from the port
-budgets, not from the abstract. With the partitions as abstracts the mean
-clock arrival is taken over the top's registers alone, and in shift over
-no register at all for the partitions' scan clocks, while the flat engine
-takes it over the partitions' registers too, which are clocked about 420
-to 460 ps after the clock port.
+The abstract is within 7.1 ps of the flat partition on every group.
+
+A session that reads the committed SDC instead of the plain one places
+the reference of the port budgets afresh, nearest the mean over the
+registers that it loads. With the partitions as netlists that mean
+includes their registers and lies 25 ps earlier at SS than the top's own
+(Section 3.2), so every budget of the engine moves. Read so, the flat
+engine misses hold at FF on six ``s_bias_tdata`` inputs by 2.6 ps (run
+R23), while with the plain SDC flat timing passes in both modes at SS and
+FF (run R31). A chip-level session should read the plain SDC.
 
 The abstract is written in function mode, where ``scan_en`` is held at 0,
 so it has no arc on ``scan_en``. The partition's retiming register takes
 ``scan_en`` AND ``scan_mode``, so in function mode the path from the
 top's retimed scan enable is constant in the flat engine too, and the
-check passes (R28). In shift the path into ``scan_en`` is timed by flat
+check passes (R31). In shift the path into ``scan_en`` is timed by flat
 timing only, with 978 ps of slack or more.
 
 7 Checks of the views
@@ -299,5 +304,5 @@ every slack and timing view             the SRAM has a typical Liberty view only
                                         10% at every corner
 power and static drop (Section 5)       the specification's SRAM power, not a measured one
 clock insertion (Section 3.2)           run R23, the SRAM's typical view
-abstract differences (Section 6)        run R28, the SRAM's typical view
+abstract differences (Section 6)        run R31, the SRAM's typical view
 ======================================  =======================================================

@@ -217,3 +217,48 @@ port skew at SS, ps      passed              50.1 (53.3)
 top IR, VDD              1.47%               1.35%
 synthesized cells        19,090              16,213
 =======================  ==================  ==================
+
+7 Flat timing on the delivered constraints (R31)
+================================================
+
+``make flat-timing`` and ``make abstract-compare`` now read the top's
+constraints as ``make handoff`` writes them for integration (commit
+c8c7201), on the final databases of R23 and R27. In that plain SDC every
+port budget names the top register nearest the mean clock arrival over
+the top's own registers, with the partitions as their views, which is the
+reading of the top's sign-off and the one integration receives. Read
+flat, the committed SDC takes the mean over the partitions' registers too
+(Section 3), which moves every port budget of the engine 25 ps earlier at
+SS. Flat timing then passed in both modes at SS and FF::
+
+    Mode   Corner  Setup WNS    Setup TNS   Hold WNS     Hold TNS  Boundary setup   Boundary hold  Verdict
+    func   slow         12.2          0.0       20.9          0.0            64.1            99.2  PASS
+    func   fast        225.4          0.0        7.7          0.0           359.3            24.1  PASS
+    shift  slow        978.4          0.0       20.9          0.0           978.4           162.9  PASS
+    shift  fast       1439.8          0.0        7.7          0.0          1439.8            39.6  PASS
+    FLAT TIMING PASS
+
+The six ``s_bias_tdata`` inputs that missed hold by 2.6 ps in R23 now
+have their sign-off budget, and the worst hold path of the engine is a
+scan link inside ``u_head0`` (+7.7 ps at FF), the same as in the
+partition's own run. The register-to-register figures are the same as in
+R23. ``flat_timing`` left the pending list.
+
+With both sides anchored alike, the abstract comparison's scan group
+agrees with the flat partition too, and the largest pin difference of
+every group is 7.1 ps or less::
+
+    Largest pin difference by group
+      load        -2.0 ps  func   slow   setup  u_head0/load_data[223]
+      bias        -2.4 ps  func   slow   setup  u_head2/bias_tile_valid
+      result      -7.1 ps  shift  fast   setup  u_head1/res_ready
+      status      -1.6 ps  func   fast   setup  u_head3/head_busy
+      scan        -1.4 ps  shift  slow   setup  u_head0/scan_out[2]
+
+The scan group's worst slack in shift still differs (5,191.4 ps on the
+abstract, 978.4 ps flat), because the flat figure is the path into
+``scan_en``, which the function-mode view does not time (Section 4).
+
+A chip session that reads the committed SDC with the engine flat would
+re-anchor the budgets in the same way and read the -2.6 ps of R23 on
+those inputs; the integration notes say to read the plain SDC.
