@@ -59,4 +59,16 @@ partition of the working build (the same layout) in 27 minutes::
 
     SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run: ``signoff run --release`` on the top.
+R32 ran ``signoff run signoff/tae_top.toml --release -j 8`` on the top
+of the working build (the layout of R27, commit c8c7201) in 28 minutes,
+with the partition's R24 run as its level below::
+
+    PASS  clocks       13 of 13 items passed, 703 s
+    PASS  ir           2 of 2 items passed, 774 s
+    PASS  mutants      2 of 2 items passed, 1320 s
+    PASS  drc          3 of 3 items passed, 1701 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are those that R27 recorded (setup +20.9 ps, hold +8.5 ps,
+die 96,253 um2).

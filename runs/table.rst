@@ -46,4 +46,6 @@ R27  574e000  tae_top   sign-off, whole run, recorded   +20.9     0         +8.5
 R28  574e000  engine    abstract against flat           \-        \-        \-           \-        \-   \-          closure.rst
 R29  0d5dca6  engine    clean checkout, make signoff    +20.9     0         +7.8         \-        0    \-          clean-run.rst
 R30  7331ca9  tae_head  sign-off, release bars          +23.6     0         +7.8         \-        0    5,616       clean-run.rst
+R31  c8c7201  engine    flat timing, abstract, plain    +12.2     0         +7.7         \-        \-   \-          closure.rst
+R32  c8c7201  tae_top   sign-off, release bars          +20.9     0         +8.5         \-        0    4,205       clean-run.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
