@@ -10,18 +10,20 @@ Ionian-TAE integration notes
 1 Design
 ========
 
-The engine is delivered as one hard block, ``tae_top``, of 263.952 x
+The engine is delivered as one hard block, ``tae_top``, of 265.248 x
 362.880 um in ASAP7. It holds four placed copies of the partition
-``tae_head`` (98.604 x 174.690 um, the western two mirrored), eight bias
+``tae_head`` (99.522 x 174.690 um, the western two mirrored), eight bias
 SRAMs in the spine and four key and value SRAMs in each partition, all of
 them ``fakeram_256x128``. The streams, ``clk`` and ``rst_n`` enter on the
 north edge and the results leave on the south edge. The ring ports,
 ``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
 M4, M5 and M7, and the power pins on M9.
 
-The engine is not signed off. Figures that come from a layout run are
-marked with that run (Section 8 lists the estimates), and they will change
-with the final run.
+Both levels are signed off by the sign-off command, the partition in run
+R24 and the top, in both modes, in run R27, and both pass its release
+bars (runs R30 and R32). Figures are marked with the run that gave them,
+and Section 8 lists those that are estimates. The clock insertion at the
+stream port registers misses the specification's limit (Section 3.2).
 
 2 Hand-off views
 ================
@@ -230,7 +232,8 @@ static drop, VSS            2.44%        0.42%
 
 These figures assume 7 mW for each SRAM while it is read or written and
 0.3 mW while it is idle, as the specification states, with every SRAM
-idle in shift.
+idle in shift. A drop map of each level and mode is given in the IR
+record (Idle power and static IR drop, R23, Drop maps).
 
 6 Timing of the partition abstract
 ==================================
