@@ -181,8 +181,118 @@ all modules    25 of 30 (83.3%)     27 of 30 (90%)
 control logic  18 of 20 (90%)       18 of 20 (90%)
 =============  ===================  =====================
 
-Not checked: mutant 21 has no proof, and the proofs of 17 and 91 were run
-by hand on mutated copies of the RTL, which are not kept, so they cannot
-be repeated from the repository. The
-design's assertions run only in RTL bench runs, not in the mutant check or
-on netlists.
+Not checked in R18: mutant 21 had no proof, and the proofs of 17 and 91
+were run by hand on mutated copies of the RTL, which were not kept (R33
+below keeps all three). The design's assertions run only in RTL bench
+runs, not in the mutant check or on netlists.
+
+=============================================
+R33: mutant proofs kept in the repository
+=============================================
+
+The three survivors of the mutant check that stand as equivalent (17, 91
+and 21) are now proved from committed files by ``make mutant-proofs``.
+``make mutant-proofs-bad`` shows each proof failing on a bad input. Each
+mutant is a patch in ``tests/proofs/`` that is applied to a copy of the RTL
+in the build folder. A patch that no longer applies exactly stops its
+proof. Mutant 91 is proved by the project's equivalence checker, which
+compares the synthesized mutant with the unchanged RTL from a reset.
+Mutants 17 and 21 are beyond that checker and are proved with
+SymbiYosys, which compares the RTL with the mutated RTL at every output in
+every cycle, with every input free and from a start of zeros, from which
+the reset state and all that follows it are reached.
+
+The project's equivalence checker was tried first (log excerpts in
+``tools/logs/``). It takes no RTL as the candidate, so each mutant had to be
+synthesized first. A job can hold inputs only at constants, so the rule of
+Section 1 of the interface specification cannot be stated for mutant 17.
+The checker proved the rule only as two static cases, and without the
+first rounds after reset. It proved mutant 91 from a reset with the
+registers unpaired, and left mutant 21 undecided after 2 minutes. The
+kept proof of 91 is that one, and the model checker stands in for the
+other two.
+
+The three proofs are listed below.
+
+======  =====================================  ==========================  =======  =====
+Mutant  Statement                              Method                      Verdict  Time
+======  =====================================  ==========================  =======  =====
+17      ``clock_reset`` equals its mutant at   miter, all seven clocks     PASS     1 s
+        every output, while ``scan_en`` is 0   free (``multiclock``),
+        whenever ``scan_mode`` is 0            ``abc pdr``
+91      ``head_ctrl`` equals its           equivalence checker, from   PASS     10 s
+        synthesized mutant at every output     one reset cycle, registers
+                                               unpaired
+21      ``head_ctrl`` equals its mutant at     miter with invariants,      PASS     27 s
+        every output                           k-induction of depth 24
+                                               (``smtbmc yices``)
+======  =====================================  ==========================  =======  =====
+
+::
+
+    mutant 17 proof: PASS in 1 s, expected PASS
+    91_equivalence: exit 0 in 10 s, expected 0
+      successful proof by k-induction.
+    mutant 21 proof: PASS in 27 s, expected PASS
+
+The miter of mutant 21 had run 20 minutes under ``abc pdr`` without an
+answer, and an earlier induction had failed on ``out_owners``. The
+invariants below close the induction. Each of them is an assertion of the
+same job and is proved with the rest.
+
+=========================  ================================================================
+Assertion                  Invariant
+=========================  ================================================================
+``owners_of_queries``      ``out_owners`` equals the number of started queries whose result
+                           is not yet copied: a running query whose last key has not issued,
+                           each last key in key stages 0 to 11, a deferral in ``cpd``, and
+                           ``def_pend``
+``owners_at_most_two``     at most two queries own a result
+``buffer_free_for_two``    the output buffer is empty while two queries own a result
+``registers_agree``        every register other than ``def_slot`` is equal in both designs
+``pending_slot_agrees``    while ``def_pend`` is set, ``def_slot`` is equal in both designs
+``outputs_agree``          all 43 outputs are equal in both designs
+=========================  ================================================================
+
+The proof of 21 took 21 s to 31 s in three runs. Depth 20 is the least
+at which the induction closes (16 fails on ``pending_slot_agrees``), so
+the job runs at 24. Without the owner count,
+the induction reached a state in which a new query's copy and a deferred
+copy fell on the same edge. A bounded check of the plain miter, without the
+invariants, found no difference up to depth 80 (15 minutes), which agrees.
+
+Each bad input ends with a counterexample:
+
+======  ==================================================  ===============
+Mutant  Bad input                                           Counterexample
+======  ==================================================  ===============
+17      the same miter without the ``scan_en`` rule         step 1
+91      ``cur_nkm1`` loaded also while a query runs         not equivalent
+21      ``def_slot`` loaded from ``run_slot`` at deferral   step 20 to 34
+======  ==================================================  ===============
+
+::
+
+    mutant 17 bad: FAIL in 1 s, expected FAIL
+    91_bad_equivalence: exit 1 in 2 s, expected 1
+        failed assertion head_ctrl_miter_21.outputs_agree at head_ctrl_miter_21.sv:103.5-132.72 step 20
+    mutant 21 bad: FAIL in 5 s, expected FAIL
+
+In the counterexample for 21, one query ends and is copied, and two
+one-key queries follow. The first of them is copied at once. The second
+finds the buffer full at edge 12 and is deferred, while ``run_slot``
+already points at the other slot, so the deferred copy frees the wrong
+slot. A deferral is thus reached from reset.
+
+A weakness was found on the way. With the same invariants, ``cp_slot``
+equals ``kp_slot[11]`` in every reachable cycle, so ``def_slot`` never
+holds a value that ``kp_slot[11]`` does not already carry, and the
+register could go. The design is left as it is.
+
+Each model checker run is limited to 20 minutes by its job and to 25
+minutes by make, and the equivalence checker to 10 and 15 minutes. A
+time-out, an undecided induction, an error or a missing tool fails
+the target. The targets run outside CI. The proofs cover the RTL of each
+module alone. A mutant that changes a module's outputs only under inputs
+that the top never gives would fail here although it is equivalent at the
+top, which did not happen for these three.
