@@ -309,3 +309,12 @@ power and static drop (Section 5)       the specification's SRAM power, not a me
 clock insertion (Section 3.2)           run R23, the SRAM's typical view
 abstract differences (Section 6)        run R31, the SRAM's typical view
 ======================================  =======================================================
+
+9 Release 1.0
+=============
+
+Release 1.0 is tagged ``v1.0`` in the engine's repository. The views of
+Section 2 are built from that commit by ``make signoff`` and ``make
+handoff`` in a clean checkout. Both levels give SIGNOFF PASS, and the
+clock insertion at the stream port registers (Section 3.2) is the one
+item that misses the specification.

@@ -72,3 +72,36 @@ with the partition's R24 run as its level below::
 
 Its figures are those that R27 recorded (setup +20.9 ps, hold +8.5 ps,
 die 96,253 um2).
+
+==========================================
+R34: second clean checkout
+==========================================
+
+A fresh clone of commit 964eef5, with flat timing on the plain SDC and the
+drop maps among the own checks, ran ``make -j3 -k signoff handoff
+SIGNOFF_JOBS=8`` with an empty build folder and an empty environment
+beside ``PATH`` and ``HOME``, in 52 minutes and 11 seconds. The final
+netlists and DEFs of both levels are the same as those of the working
+build (compared without their tool stamp lines), and the drop maps that
+it drew are the same files as the committed ones.
+
+============================  ==============================================  ==========
+Step                          Result                                          Verdict
+============================  ==============================================  ==========
+sign-off, ``tae_head``        29 passed                                       PASS
+sign-off, ``tae_top``         30 passed                                       PASS
+scan shift simulation         20 of 20 chains                                 pass
+reset X check                 RTL, partition and top                          pass
+flat timing                   setup +12.2 ps, hold +7.7 ps, both modes        pass
+clock levels                  stream port registers 449.3 to 520.9 ps         fail
+SLVT share                    7.4%                                            pass
+idle power                    10.7% of peak (6.78 of 63.65 mW)                pass
+IR drop                       2.10% VDD, 2.44% VSS function, 0.52% and 0.42%  pass
+                              shift, at 1.25 x peak
+drop maps                     four pictures, same as committed                pass
+floorplan                     22 checks                                       pass
+hand-off views                every view and its checks                       pass
+============================  ==============================================  ==========
+
+The clock level check fails on the pending item ``port_clock_insertion``
+alone, and the make run ends with that failure (exit 2).
