@@ -313,8 +313,9 @@ abstract differences (Section 6)        run R31, the SRAM's typical view
 9 Release 1.0
 =============
 
-Release 1.0 is tagged ``v1.0`` in the engine's repository. The views of
-Section 2 are built from that commit by ``make signoff`` and ``make
-handoff`` in a clean checkout. Both levels give SIGNOFF PASS, and the
+Release 1.0 is commit d2f90fc of the engine's repository, tagged
+``v1.0``. The views of Section 2 are built from that commit by ``make
+signoff`` and ``make handoff`` in a clean checkout, which ran in run R35
+and gave the figures of this document. Both levels give SIGNOFF PASS, and the
 clock insertion at the stream port registers (Section 3.2) is the one
 item that misses the specification.

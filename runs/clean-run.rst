@@ -105,3 +105,38 @@ hand-off views                every view and its checks                       pa
 
 The clock level check fails on the pending item ``port_clock_insertion``
 alone, and the make run ends with that failure (exit 2).
+
+==========================================
+R35: release 1.0 from a clean checkout
+==========================================
+
+A fresh clone of commit d2f90fc, the commit tagged ``v1.0``, ran ``make
+-j3 -k signoff handoff SIGNOFF_JOBS=8`` with an empty build folder and an
+empty environment beside ``PATH`` and ``HOME``, in 41 minutes and 38
+seconds. The final netlists and DEFs of both levels are the same as those
+of the working build (compared without their tool stamp lines), the top's
+GDS has the same content (KLayout's layout comparison, the files differing
+only in their time stamps), every other hand-off view has the same
+checksum, and the drop maps that it drew are the committed files.
+
+::
+
+    --- scan-shift: passed in 17 s
+    --- reset-xcheck: passed in 3 s
+    --- flat-timing: passed in 23 s
+    --- clock-levels: FAILED in 7 s, last lines of build/ci/clock-levels.log:
+    --- vt-share: passed in 2 s
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --- idle-power: passed in 2001 s
+    --- ir-drop: passed in 142 s
+    --- drop-maps: passed in 7 s
+    --- floorplan: passed in 2 s
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure is that of R34 and agrees with the README: flat timing setup
++12.2 ps and hold +7.7 ps in both modes, idle power 10.7% of peak, IR
+2.10% VDD and 2.44% VSS in function and 0.52% and 0.42% in shift at 1.25
+times peak, scan shift through all 20 chains and the reset X check on
+the release's final netlists. The clock level check fails on the pending
+item ``port_clock_insertion`` alone (449.3 to 520.9 ps), and the make run
+ends with that failure (exit 2).

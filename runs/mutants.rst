@@ -220,7 +220,7 @@ Mutant  Statement                              Method                      Verdi
 17      ``clock_reset`` equals its mutant at   miter, all seven clocks     PASS     1 s
         every output, while ``scan_en`` is 0   free (``multiclock``),
         whenever ``scan_mode`` is 0            ``abc pdr``
-91      ``head_ctrl`` equals its           equivalence checker, from   PASS     10 s
+91      ``head_ctrl`` equals its               equivalence checker, from   PASS     10 s
         synthesized mutant at every output     one reset cycle, registers
                                                unpaired
 21      ``head_ctrl`` equals its mutant at     miter with invariants,      PASS     27 s

@@ -64,9 +64,9 @@ analysis read the 10:19 final, which differs by about 220 buffers, so the
 figures need a rerun on the top's next final. Current density and an SS
 IR figure were not analysed.
 
-=========================================
+==========================================
 R23: idle power and IR on the final design
-=========================================
+==========================================
 
 The same scripts ran on the final netlists and layouts (partition of
 c974cf9, top of 574e000), with the workload's windows of the final bench

@@ -49,4 +49,6 @@ R30  7331ca9  tae_head  sign-off, release bars          +23.6     0         +7.8
 R31  c8c7201  engine    flat timing, abstract, plain    +12.2     0         +7.7         \-        \-   \-          closure.rst
 R32  c8c7201  tae_top   sign-off, release bars          +20.9     0         +8.5         \-        0    4,205       clean-run.rst
 R33  476f5dc  engine    mutant proofs, 17, 21, 91       \-        \-        \-           \-        \-   \-          mutants.rst
+R34  964eef5  engine    clean checkout, make signoff    +20.9     0         +7.7         \-        0    \-          clean-run.rst
+R35  d2f90fc  engine    release 1.0, clean checkout     +20.9     0         +7.7         \-        0    \-          clean-run.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
