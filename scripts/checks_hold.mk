@@ -1,0 +1,71 @@
+# ============================================================================
+# checks_hold.mk
+# Hold buffers of each level by the class of the endpoint that they serve
+# ============================================================================
+
+.PHONY: hold-classes hold-classes-bad
+
+.SECONDEXPANSION:
+
+HOLD_BUILD := build/hold
+
+# Fast corner of the kit, the SRAM, and at the top the partition's fast view
+HOLD_LIBS_tae_head := $(subst _SS_,_FF_,$(SS_LIBS))
+HOLD_LIBS_tae_top  := $(HOLD_LIBS_tae_head) $(HEAD_LIB_FAST)
+
+HOLD_SDC_tae_head   := $(HEAD_SDC)
+HOLD_SHIFT_tae_head := $(HEAD_SHIFT_SDC)
+HOLD_SDC_tae_top    := $(TOP_SDC)
+HOLD_SHIFT_tae_top  := $(TOP_SHIFT_SDC)
+
+# A level's database and wires: the final layout with its extraction by
+# default, or any stage (HOLD_STAGE_tae_head=5_1_grt, say) with wires
+# estimated from placement.
+HOLD_STAGE_tae_head ?= 6_final
+HOLD_STAGE_tae_top  ?= 6_final
+HOLD_RESULTS_tae_head := $(HEAD_RESULTS)
+HOLD_RESULTS_tae_top  := $(TOP_RESULTS)
+hold_db   = $(HOLD_RESULTS_$(1))/$(HOLD_STAGE_$(1)).odb
+hold_spef = $(if $(filter 6_final,$(HOLD_STAGE_$(1))),$(HOLD_RESULTS_$(1))/6_final.spef)
+
+# $(call hold_session,LEVEL,DB,SPEF,SDC,SHIFT_SDC,REPORT)
+hold_session = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_SPEF=$(3) HOLD_LIBS="$(HOLD_LIBS_$(1))" \
+               HOLD_SDC_FUNC=$(4) HOLD_SDC_SHIFT=$(5) HOLD_REPORT=$(6) HOLD_ROWS=$(6:.rpt=.csv) \
+               HOLD_SRAM_MASTER=fakeram_256x128 HOLD_PARTITION_MASTER=tae_head \
+               HOLD_LAYER_RC=flow/tae_top/layer_rc.tcl \
+               $(FLAT_TIMER) scripts/hold_classes.tcl
+
+# The layouts are read as they stand and never rebuilt from here, since
+# their own targets may be running. A change of content redoes the report.
+$(HOLD_BUILD)/stamps/%: FORCE
+	@for file in $(call hold_db,$*) $(call hold_spef,$*) $(HOLD_LIBS_$*); do \
+	  [ -r $$file ] || { echo "FAIL  cannot read $$file"; exit 1; }; done
+	$(call content_stamp,$@,$(call hold_db,$*) $(call hold_spef,$*) $(filter-out $(ASAP7_LIB)/%,$(HOLD_LIBS_$*)),$(HOLD_STAGE_$*))
+
+# The report is kept only when the script ends well, so that make runs a
+# failed one again.
+$(HOLD_BUILD)/%.rpt: $(HOLD_BUILD)/stamps/% scripts/hold_classes.tcl $$(HOLD_SDC_$$*) $$(HOLD_SHIFT_$$*)
+	@mkdir -p $(HOLD_BUILD)
+	@$(call hold_session,$*,$(call hold_db,$*),$(call hold_spef,$*),$(HOLD_SDC_$*),$(HOLD_SHIFT_$*),$@.new) \
+	    > $(HOLD_BUILD)/$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; exit 0; fi; \
+	  grep -h '^FAIL\|^Error\|ERROR' $(HOLD_BUILD)/$*.log | head -5; exit 1
+
+hold-classes: $(HOLD_BUILD)/tae_head.rpt $(HOLD_BUILD)/tae_top.rpt
+	@grep -hv '^  ' $^
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+
+# The partition with the shift constraints given for function mode too and
+# its clock removed from them: no hold path is then timed in either mode,
+# and the script must fail.
+hold-classes-bad: $(HOLD_BUILD)/stamps/tae_head
+	@mkdir -p $(HOLD_BUILD)/bad
+	grep -v 'create_clock' $(HEAD_SHIFT_SDC) > $(HOLD_BUILD)/bad/no_clock.sdc
+	@$(call hold_session,tae_head,$(call hold_db,tae_head),$(call hold_spef,tae_head),$(HOLD_BUILD)/bad/no_clock.sdc,$(HOLD_BUILD)/bad/no_clock.sdc,$(HOLD_BUILD)/bad/tae_head.rpt) \
+	    > $(HOLD_BUILD)/bad/tae_head.log 2>&1; status=$$?; \
+	  grep -h '^FAIL' $(HOLD_BUILD)/bad/tae_head.log | head -3; \
+	  if [ $$status -eq 0 ]; then echo "hold classes passed without a clock"; exit 1; fi; \
+	  echo "hold classes failed without a clock, as they must (exit $$status)"
