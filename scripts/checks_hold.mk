@@ -28,11 +28,11 @@ HOLD_RESULTS_tae_top  := $(TOP_RESULTS)
 hold_db   = $(HOLD_RESULTS_$(1))/$(HOLD_STAGE_$(1)).odb
 hold_spef = $(if $(filter 6_final,$(HOLD_STAGE_$(1))),$(HOLD_RESULTS_$(1))/6_final.spef)
 
-# $(call hold_session,LEVEL,DB,SPEF,SDC,SHIFT_SDC,REPORT)
+# $(call hold_session,LEVEL,DB,SPEF,SDC,SHIFT_SDC,REPORT,ROWS)
 hold_session = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_SPEF=$(3) HOLD_LIBS="$(HOLD_LIBS_$(1))" \
-               HOLD_SDC_FUNC=$(4) HOLD_SDC_SHIFT=$(5) HOLD_REPORT=$(6) HOLD_ROWS=$(6:.rpt=.csv) \
+               HOLD_SDC_FUNC=$(4) HOLD_SDC_SHIFT=$(5) HOLD_REPORT=$(6) HOLD_ROWS=$(7) \
                HOLD_SRAM_MASTER=fakeram_256x128 HOLD_PARTITION_MASTER=tae_head \
-               HOLD_LAYER_RC=flow/tae_top/layer_rc.tcl \
+               HOLD_LAYER_RC=flow/tae_top/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
                $(FLAT_TIMER) scripts/hold_classes.tcl
 
 # The layouts are read as they stand and never rebuilt from here, since
@@ -46,7 +46,7 @@ $(HOLD_BUILD)/stamps/%: FORCE
 # failed one again.
 $(HOLD_BUILD)/%.rpt: $(HOLD_BUILD)/stamps/% scripts/hold_classes.tcl $$(HOLD_SDC_$$*) $$(HOLD_SHIFT_$$*)
 	@mkdir -p $(HOLD_BUILD)
-	@$(call hold_session,$*,$(call hold_db,$*),$(call hold_spef,$*),$(HOLD_SDC_$*),$(HOLD_SHIFT_$*),$@.new) \
+	@$(call hold_session,$*,$(call hold_db,$*),$(call hold_spef,$*),$(HOLD_SDC_$*),$(HOLD_SHIFT_$*),$@.new,$(@:.rpt=.csv)) \
 	    > $(HOLD_BUILD)/$*.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; exit 0; fi; \
 	  grep -h '^FAIL\|^Error\|ERROR' $(HOLD_BUILD)/$*.log | head -5; exit 1
@@ -64,7 +64,7 @@ hold-classes: $(HOLD_BUILD)/tae_head.rpt $(HOLD_BUILD)/tae_top.rpt
 hold-classes-bad: $(HOLD_BUILD)/stamps/tae_head
 	@mkdir -p $(HOLD_BUILD)/bad
 	grep -v 'create_clock' $(HEAD_SHIFT_SDC) > $(HOLD_BUILD)/bad/no_clock.sdc
-	@$(call hold_session,tae_head,$(call hold_db,tae_head),$(call hold_spef,tae_head),$(HOLD_BUILD)/bad/no_clock.sdc,$(HOLD_BUILD)/bad/no_clock.sdc,$(HOLD_BUILD)/bad/tae_head.rpt) \
+	@$(call hold_session,tae_head,$(call hold_db,tae_head),$(call hold_spef,tae_head),$(HOLD_BUILD)/bad/no_clock.sdc,$(HOLD_BUILD)/bad/no_clock.sdc,$(HOLD_BUILD)/bad/tae_head.rpt,$(HOLD_BUILD)/bad/tae_head.csv) \
 	    > $(HOLD_BUILD)/bad/tae_head.log 2>&1; status=$$?; \
 	  grep -h '^FAIL' $(HOLD_BUILD)/bad/tae_head.log | head -3; \
 	  if [ $$status -eq 0 ]; then echo "hold classes passed without a clock"; exit 1; fi; \
