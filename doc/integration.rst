@@ -33,37 +33,73 @@ databases into ``build/handoff``, together with ``SHA256SUMS``. Nothing
 in that folder is committed. The views and the steps that write them are
 listed below.
 
-========================  ===========================================  ============================================
-File                      Written by                                   Content
-========================  ===========================================  ============================================
-``tae_top.gds``           final stage of the top's layout flow         top layout with the four partition layouts
-                                                                       merged in
-``tae_top.lef``           ``write_abstract_lef`` in the top's view     outline, signal pins, M9 power pins and
-                          session at SS                                blockages of every used layer
-``tae_head.lef``          ``write_abstract_lef`` in the partition's    the same for the partition, power pins on M6
-                          view session at SS
-``tae_top_<c>.lib``       ``write_timing_model``, one session a        function-mode timing of the top, with the
-                          corner                                       partitions as their own views inside
-``tae_head_<c>.lib``      ``write_timing_model``, one session a        function-mode timing of the partition
-                          corner
-``tae_top.v``             final stage of the top's layout flow         routed netlist, ``tae_head`` as a cell
-``tae_head.v``            final stage of the partition's flow          routed netlist of the partition
-``tae_top_<c>.spef``      extraction of the top's final layout         parasitics of the top's nets
-``tae_head_<c>.spef``     extraction of the partition's final layout   parasitics of one partition copy
-``<level>_func.sdc``      ``write_sdc`` in                             function-mode constraints, values resolved
-                          ``scripts/handoff_sdc.tcl``
-``<level>_shift.sdc``     ``write_sdc`` in                             shift-mode constraints, values resolved
-                          ``scripts/handoff_sdc.tcl``
-========================  ===========================================  ============================================
+==========================  ===========================================  ============================================
+File                        Written by                                   Content
+==========================  ===========================================  ============================================
+``tae_top.gds``             final stage of the top's layout flow         top layout with the four partition layouts
+                                                                         merged in
+``tae_top.lef``             ``write_abstract_lef`` in the top's view     outline, signal pins, M9 power pins and
+                            session at SS                                blockages of every used layer
+``tae_head.lef``            ``write_abstract_lef`` in the partition's    the same for the partition, power pins on M6
+                            view session at SS
+``tae_top_<c>.lib``         ``write_timing_model``, one session a        function-mode timing of the top, with the
+                            corner                                       partitions as their function views inside
+``tae_head_<c>.lib``        ``write_timing_model``, one session a        function-mode timing of the partition
+                            corner
+``tae_top_shift_<c>.lib``   ``write_timing_model``, one session a        shift-mode timing of the top, with the
+                            corner                                       partitions as their shift views inside
+``tae_head_shift_<c>.lib``  ``write_timing_model``, one session a        shift-mode timing of the partition
+                            corner
+``tae_top.v``               final stage of the top's layout flow         routed netlist, ``tae_head`` as a cell
+``tae_head.v``              final stage of the partition's flow          routed netlist of the partition
+``tae_top_<c>.spef``        extraction of the top's final layout         parasitics of the top's nets
+``tae_head_<c>.spef``       extraction of the partition's final layout   parasitics of one partition copy
+``<level>_func.sdc``        ``write_sdc`` in                             function-mode constraints, values resolved
+                            ``scripts/handoff_sdc.tcl``
+``<level>_shift.sdc``       ``write_sdc`` in                             shift-mode constraints, values resolved
+                            ``scripts/handoff_sdc.tcl``
+==========================  ===========================================  ============================================
 
 The corners ``<c>`` are ``slow`` (SS, 0.63 V, 100 C), ``typ`` (TT, 0.70 V,
 25 C) and ``fast`` (FF, 0.77 V, 0 C). Each timing view is written in a
 session with its own corner alone, because with several corners loaded
-every view gets the slow corner's clock-to-output delays. The views are
-written from the function-mode constraints without ``set_driving_cell``,
+every view gets the slow corner's clock-to-output delays. Each view is
+written from the constraints of its mode without ``set_driving_cell``,
 since the timing model would count the driver's delay into every arc. The
 model contains the partition's or the top's own clock tree, and the
 clock's source latency is left to the next level.
+
+The Liberty view to read for each mode and corner is given below. Both
+views of a level hold the same library and cell (``tae_top`` or
+``tae_head``), so a session reads one of them for each level.
+
+======  ==========  ============================  ============================  ============================
+Mode    Level       SS                            TT                            FF
+======  ==========  ============================  ============================  ============================
+func    top         ``tae_top_slow.lib``          ``tae_top_typ.lib``           ``tae_top_fast.lib``
+func    partition   ``tae_head_slow.lib``         ``tae_head_typ.lib``          ``tae_head_fast.lib``
+shift   top         ``tae_top_shift_slow.lib``    ``tae_top_shift_typ.lib``     ``tae_top_shift_fast.lib``
+shift   partition   ``tae_head_shift_slow.lib``   ``tae_head_shift_typ.lib``    ``tae_head_shift_fast.lib``
+======  ==========  ============================  ============================  ============================
+
+The function views are written with ``scan_mode`` and ``scan_en`` at 0.
+They have no arc on ``scan_en`` and time the chain ports against ``clk``.
+The shift views are written with ``scan_mode`` at 1 and ``scan_en`` free.
+They hold the setup and hold arcs of ``scan_in`` and ``scan_en`` and the
+clock-to-output arcs of ``scan_out`` on the scan clocks. In the top's
+view the bits of chain k refer to the clock of its group
+(``scan_clk_top`` for chains 0 to 3, ``scan_clk_h0`` to ``scan_clk_h3``
+for chains 4 to 19), and ``scan_en`` and every other port refer to
+``scan_clk_top``. Capture is timed as well, so the stream, ring and reset
+ports have their arcs on ``scan_clk_top`` too. ``clk`` and ``ring_clk``
+have no arc in the top's shift view, because they stand still in shift.
+The partition's shift view refers every port to its ``clk`` pin, which
+carries the group's scan clock in shift.
+
+The shift views were added after release 1.0 (Section 9) and are written
+from the same final databases. When ``make handoff`` added them, it wrote
+the top's function views, LEF and SDC files again, and every file of the
+release came out byte for byte the same.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 are the same extraction of its final layout, named by corner. A partition
@@ -76,7 +112,8 @@ from the mean clock arrival, which they find with a procedure of the
 sign-off command's SDC library (``/opt/signoff/sdc.tcl``). The written
 files name the register that this gives (the one nearest the mean at SS
 and FF) as ``-reference_pin`` and need no such library. The driving cell
-is named without its library, so a file reads at any corner.
+is named without its library, so a file reads at any corner. The top's
+sessions hold the partitions as their views of the same mode.
 
 The checks that ``make handoff`` runs are listed below, with their results
 on the final databases (the partition of R24 and the top of R27, commit
@@ -239,16 +276,19 @@ record (Idle power and static IR drop, R23, Drop maps).
 ==================================
 
 ``make abstract-compare`` times the top in both modes at SS and FF, once
-with the partitions as ``tae_head_slow.lib`` and ``tae_head_fast.lib`` and
-once as their netlist and SPEF, and compares the setup and hold slack of
-every partition pin by port group. Both sides read the top's plain SDC of
+with the partitions as their Liberty views of that mode and once as their
+netlist and SPEF, and compares the setup and hold slack of every
+partition pin by port group. Function mode reads ``tae_head_slow.lib``
+and ``tae_head_fast.lib``, and shift reads ``tae_head_shift_slow.lib`` and
+``tae_head_shift_fast.lib``. Both sides read the top's plain SDC of
 Section 2, so that the port budgets refer to the same register on both.
 It writes ``build/flat/abstract_compare.rpt``. It fails on a pin that the
-abstract reads as met or does not time while the flat partition misses
-it, on a group without pins or timed on neither side, and on a figure
-file that is missing or cannot be read. The largest differences on the
-final databases (run R31) are given below, as the abstract's slack less
-the flat one.
+abstract reads as met while the flat partition misses it, on a pin that
+the flat partition times and the abstract does not, on a group without
+pins or timed on neither side, and on a figure file that is missing or
+cannot be read. The largest differences on the final databases (run R31)
+are given below, as the abstract's slack less the flat one. The shift
+views leave every figure of the table as it was.
 
 ======  =========================================  ===============  ====================
 Group   Pins                                       Largest (ps)     Where
@@ -271,12 +311,27 @@ engine misses hold at FF on six ``s_bias_tdata`` inputs by 2.6 ps (run
 R23), while with the plain SDC flat timing passes in both modes at SS and
 FF (run R31). A chip-level session should read the plain SDC.
 
-The abstract is written in function mode, where ``scan_en`` is held at 0,
-so it has no arc on ``scan_en``. The partition's retiming register takes
-``scan_en`` AND ``scan_mode``, so in function mode the path from the
-top's retimed scan enable is constant in the flat engine too, and the
-check passes (R31). In shift the path into ``scan_en`` is timed by flat
-timing only, with 978 ps of slack or more.
+The function view has no arc on ``scan_en``, which is held at 0 in
+function mode. The partition's retiming register takes ``scan_en`` AND
+``scan_mode``, so in function mode the path from the top's retimed scan
+enable is constant in the flat engine too. Until the shift views were
+added, the comparison read the function view in shift as well, and left
+``scan_en`` untimed on all four partitions where the flat engine timed it
+with 978.4 ps of setup slack or more (R31). With the shift views the
+abstract times ``scan_en`` within 0.03 ps of the flat engine at SS and
+FF, and every other pin gives the same slack as with the function view.
+
+The abstract's slack on ``scan_en`` of each partition in shift is given
+below, in ps.
+
+=========  ============  ============  ============  ============
+Instance   Setup SS      Hold SS       Setup FF      Hold FF
+=========  ============  ============  ============  ============
+u_head0    978.4         8,645.9       1,439.8       8,358.2
+u_head1    3,395.2       6,305.4       3,657.1       6,164.8
+u_head2    4,561.6       4,954.5       5,219.0       4,532.8
+u_head3    7,183.5       2,493.9       7,503.0       2,289.0
+=========  ============  ============  ============  ============
 
 7 Checks of the views
 =====================
@@ -291,8 +346,9 @@ Target                          Bad input
 ``make handoff-sdc-bad``        the committed SDC, which sources the sign-off SDC
                                 library, and a written SDC with 2 ps more setup
                                 uncertainty
-``make abstract-compare-bad``   figure files without the scan group, and with a
-                                line that cannot be read
+``make abstract-compare-bad``   figure files without the scan group, with a line
+                                that cannot be read, and of shift at SS with
+                                ``scan_en`` untimed by the abstract
 ==============================  ==================================================
 
 8 Estimates

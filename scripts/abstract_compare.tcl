@@ -170,8 +170,8 @@ foreach path [lrange $argv 1 end] {
         continue
     }
     foreach source $sources {
-        if {![dict exists $inputs $side] || $source ni [dict get $inputs $side]} {
-            dict lappend inputs $side $source
+        if {![dict exists $inputs "$side $mode"] || $source ni [dict get $inputs "$side $mode"]} {
+            dict lappend inputs "$side $mode" $source
         }
     }
     set key $side,$mode,$corner
@@ -254,9 +254,9 @@ dict for {case names} $cases {
                     lappend only_abstract [list $mode $corner $check $pin $abstract_slack]
                 }
 
-                # The abstract reads the pin as met, or does not time it,
-                # while the flat partition misses it.
-                if {[timed $flat_slack] && $flat_slack < 0 && (![timed $abstract_slack] || $abstract_slack >= 0)} {
+                # The abstract reads the pin as met while the flat partition
+                # misses it.
+                if {[timed $flat_slack] && $flat_slack < 0 && [timed $abstract_slack] && $abstract_slack >= 0} {
                     lappend abstract_faults [list $mode $corner $check $pin $abstract_slack $flat_slack]
                 }
             }
@@ -293,8 +293,8 @@ foreach row [lsort -index 0 [lsort -index 1 -decreasing [lsort -index 3 -decreas
     lappend table [format $format {*}$row]
 }
 set heading [list "Partition abstract against the flat partition, by port group" ""]
-dict for {side sources} $inputs {
-    lappend heading [format "  %-9s %s" $side [join $sources ", "]]
+foreach case [lsort [dict keys $inputs]] {
+    lappend heading [format "  %-15s %s" $case [join [dict get $inputs $case] ", "]]
 }
 lappend heading ""
 set lines [concat $heading $table [list ""] $lines]
@@ -338,8 +338,14 @@ dict for {case pins} $shown_pins {
 note ""
 foreach item $abstract_faults {
     lassign $item mode corner check pin abstract_slack flat_slack
-    set reading [expr {[timed $abstract_slack] ? "met ([ps $abstract_slack] ps)" : "untimed"}]
-    fault "abstract reads $pin as $reading where the flat $check slack is [ps $flat_slack] ps ($mode $corner)"
+    fault "abstract reads $pin as met ([ps $abstract_slack] ps) where the flat $check slack is [ps $flat_slack] ps ($mode $corner)"
+}
+
+# A pin that the flat partition times and the abstract does not is a hole
+# in the view, whatever its slack.
+foreach item [lsort -index 4 -real $untimed] {
+    lassign $item mode corner check pin flat_slack
+    fault "abstract does not time $pin, where the flat $check slack is [ps $flat_slack] ps ($mode $corner)"
 }
 note [expr {$faults ? "ABSTRACT COMPARE FAIL ($faults)" : "ABSTRACT COMPARE PASS"}]
 

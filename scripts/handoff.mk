@@ -25,6 +25,7 @@ HANDOFF_HEAD_SPEF    ?= $(HEAD_RESULTS)/6_final.spef
 
 HANDOFF_FILES := tae_top.gds tae_top.lef tae_head.lef tae_top.v tae_head.v \
                  $(foreach level,tae_top tae_head,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)) \
+                 $(foreach level,tae_top tae_head,$(foreach corner,$(HANDOFF_CORNERS),$(level)_shift_$(corner).lib)) \
                  $(foreach level,tae_top tae_head,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
                  $(foreach level,tae_top tae_head,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
@@ -89,9 +90,17 @@ $(HANDOFF)/tae_head_%.lib: $(HEAD_RESULTS)/tae_head_%.lib
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# The top's views come from its function constraints without the port
-# drivers, whose delay the timing model would count into every arc.
-$(HANDOFF_WORK)/tae_top_views.sdc: $(TOP_SDC)
+# Views are written from constraints without the port drivers, whose
+# delay the timing model would count into every arc. The partition's
+# function SDC leaves them out itself.
+HANDOFF_VIEW_SDCS := $(HANDOFF_WORK)/tae_top_views.sdc $(HANDOFF_WORK)/tae_top_shift_views.sdc \
+                     $(HANDOFF_WORK)/tae_head_shift_views.sdc
+
+$(HANDOFF_WORK)/tae_top_views.sdc:        $(TOP_SDC)
+$(HANDOFF_WORK)/tae_top_shift_views.sdc:  $(TOP_SHIFT_SDC)
+$(HANDOFF_WORK)/tae_head_shift_views.sdc: $(HEAD_SHIFT_SDC)
+
+$(HANDOFF_VIEW_SDCS):
 	@mkdir -p $(HANDOFF_WORK)
 	sed '/^set_driving_cell /d' $< > $@.new
 	@if ! grep -q '^set_driving_cell ' $< || grep -q 'set_driving_cell' $@.new; then \
@@ -118,6 +127,50 @@ $(HANDOFF)/tae_top_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)
 $(HANDOFF)/tae_top.lef: $(HANDOFF)/tae_top_slow.lib
 
 # ----------------------------------------------------------------------------
+# Shift-mode Liberty
+# ----------------------------------------------------------------------------
+
+# The partition's shift views are written here from its final database,
+# one corner a session as its function views are. Make prefers these two
+# rules to tae_head_%.lib and tae_top_%.lib above, because their stems
+# are shorter.
+HANDOFF_HEAD_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tae_head_shift_$(corner).lib)
+
+$(HANDOFF)/tae_head_shift_%.lib: $(HANDOFF_HEAD_ODB) $(HANDOFF_HEAD_SPEF) $(HANDOFF_WORK)/tae_head_shift_views.sdc \
+                                 flow/common/write_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Shift timing view of tae_head, $* corner"
+	@$(HEAD_FLOW_MAKE) run CORNERS=$* RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_shift_views_$* \
+	    VIEW_ODB=$(abspath $(HANDOFF_HEAD_ODB)) VIEW_SPEF=$(abspath $(HANDOFF_HEAD_SPEF)) \
+	    VIEW_SDC=$(abspath $(HANDOFF_WORK)/tae_head_shift_views.sdc) VIEW_LIB=$(abspath $@.new) \
+	    > $(HANDOFF_WORK)/tae_head_shift_views_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/tae_head_shift_views_$*.log; exit 1; }
+	@grep -q '^library (tae_head)' $@.new || { echo "$@.new holds no tae_head library"; exit 1; }
+	@mv $@.new $@
+
+# The top in shift holds the partitions as their shift views. The session
+# log must show that, because the flow would read the function views
+# without a word if the override were lost.
+HANDOFF_SHIFT_TYP_LIBS = $(subst _SS_,_TT_,$(SS_LIBS)) $(abspath $(HANDOFF)/tae_head_shift_typ.lib)
+
+$(HANDOFF)/tae_top_shift_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)/tae_top_shift_views.sdc \
+                                $(HANDOFF_HEAD_SHIFT_LIBS) flow/common/write_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Shift timing view of tae_top, $* corner"
+	@$(TOP_FLOW_MAKE) run CORNERS=$* TYP_LIB_FILES="$(HANDOFF_SHIFT_TYP_LIBS)" \
+	    HEAD_LIB_SLOW=$(abspath $(HANDOFF)/tae_head_shift_slow.lib) \
+	    HEAD_LIB_FAST=$(abspath $(HANDOFF)/tae_head_shift_fast.lib) \
+	    RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=handoff_shift_views_$* \
+	    VIEW_ODB=$(abspath $(HANDOFF_TOP_ODB)) VIEW_SPEF=$(abspath $(HANDOFF_TOP_SPEF)) \
+	    VIEW_SDC=$(abspath $(HANDOFF_WORK)/tae_top_shift_views.sdc) VIEW_LIB=$(abspath $@.new) \
+	    > $(HANDOFF_WORK)/tae_top_shift_views_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/tae_top_shift_views_$*.log; exit 1; }
+	@grep -q '^library (tae_top)' $@.new || { echo "$@.new holds no tae_top library"; exit 1; }
+	@grep -q 'read_liberty .*/tae_head_shift_$*\.lib' $(HANDOFF_WORK)/tae_top_shift_views_$*.log && \
+	  ! grep -q 'read_liberty .*/tae_head_$*\.lib' $(HANDOFF_WORK)/tae_top_shift_views_$*.log || \
+	  { echo "the $* session did not read the partition's shift view alone"; exit 1; }
+	@mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Constraints of each mode in plain SDC
 # ----------------------------------------------------------------------------
 
@@ -132,25 +185,31 @@ HANDOFF_SDC_tae_head_shift := $(HEAD_SHIFT_SDC)
 HANDOFF_SDC_tae_top_func   := $(TOP_SDC)
 HANDOFF_SDC_tae_top_shift  := $(TOP_SHIFT_SDC)
 
+# $(call handoff_head_view_MODE,CORNER) is the partition view that the
+# top is timed with in that mode.
+handoff_head_view_func  = $(HEAD_RESULTS)/tae_head_$(1).lib
+handoff_head_view_shift = $(HANDOFF)/tae_head_shift_$(1).lib
+
+# $(call HANDOFF_SESSION_LEVEL,MODE) and $(call HANDOFF_INPUTS_LEVEL,MODE)
 HANDOFF_SESSION_tae_head = SDC_ODB=$(HANDOFF_HEAD_ODB) SDC_SPEF=$(HANDOFF_HEAD_SPEF) \
                            SDC_SLOW_LIBS="$(FLAT_LIBS_slow)" SDC_FAST_LIBS="$(FLAT_LIBS_fast)"
 HANDOFF_SESSION_tae_top  = SDC_ODB=$(HANDOFF_TOP_ODB) SDC_SPEF=$(HANDOFF_TOP_SPEF) \
-                           SDC_SLOW_LIBS="$(FLAT_LIBS_slow) $(HEAD_RESULTS)/tae_head_slow.lib" \
-                           SDC_FAST_LIBS="$(FLAT_LIBS_fast) $(HEAD_RESULTS)/tae_head_fast.lib"
+                           SDC_SLOW_LIBS="$(FLAT_LIBS_slow) $(call handoff_head_view_$(1),slow)" \
+                           SDC_FAST_LIBS="$(FLAT_LIBS_fast) $(call handoff_head_view_$(1),fast)"
 
-HANDOFF_INPUTS_tae_head := $(HANDOFF_HEAD_ODB) $(HANDOFF_HEAD_SPEF)
-HANDOFF_INPUTS_tae_top  := $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(HEAD_RESULTS)/tae_head_slow.lib \
-                           $(HEAD_RESULTS)/tae_head_fast.lib
+HANDOFF_INPUTS_tae_head = $(HANDOFF_HEAD_ODB) $(HANDOFF_HEAD_SPEF)
+HANDOFF_INPUTS_tae_top  = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(call handoff_head_view_$(1),slow) \
+                          $(call handoff_head_view_$(1),fast)
 
 # $(call handoff_sdc_rules,LEVEL,MODE)
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_$(2).sdc: $$(HANDOFF_SDC_$(1)_$(2)) $$(HANDOFF_INPUTS_$(1)) $(HANDOFF_SDC_SCRIPTS) tools/sta.mk
+$(HANDOFF)/$(1)_$(2).sdc: $$(HANDOFF_SDC_$(1)_$(2)) $$(call HANDOFF_INPUTS_$(1),$(2)) $(HANDOFF_SDC_SCRIPTS) tools/sta.mk
 	@mkdir -p $(HANDOFF_WORK)
-	@$$(HANDOFF_SESSION_$(1)) FLAT_TIMER_TCL="$$(FLAT_TIMER_TCL)" SDC_INPUT=$$(HANDOFF_SDC_$(1)_$(2)) \
+	@$$(call HANDOFF_SESSION_$(1),$(2)) FLAT_TIMER_TCL="$$(FLAT_TIMER_TCL)" SDC_INPUT=$$(HANDOFF_SDC_$(1)_$(2)) \
 	  SDC_OUTPUT=$(HANDOFF_WORK)/$(1)_$(2).sdc SDC_FIGURES=$(HANDOFF_WORK)/$(1)_$(2).figures \
 	  SDC_TITLE="$(1), $(2) mode" $$(FLAT_TIMER) scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1)_$(2)_write.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)_$(2)_write.log; exit 1; }
-	@$$(HANDOFF_SESSION_$(1)) FLAT_TIMER_TCL="$$(FLAT_TIMER_TCL)" SDC_INPUT=$(HANDOFF_WORK)/$(1)_$(2).sdc \
+	@$$(call HANDOFF_SESSION_$(1),$(2)) FLAT_TIMER_TCL="$$(FLAT_TIMER_TCL)" SDC_INPUT=$(HANDOFF_WORK)/$(1)_$(2).sdc \
 	  SDC_FIGURES=$(HANDOFF_WORK)/$(1)_$(2).figures SDC_REPORT=$(HANDOFF_WORK)/$(1)_$(2)_check.txt \
 	  $$(FLAT_TIMER) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$(1)_$(2)_check.log 2>&1; \
 	  status=$$$$?; echo "$(1) $(2): $$$$(tail -1 $(HANDOFF_WORK)/$(1)_$(2)_check.txt 2>/dev/null)"; \
@@ -182,19 +241,20 @@ handoff-sdc-bad: $(HANDOFF)/tae_head_func.sdc
 # ----------------------------------------------------------------------------
 
 # The top is timed in both modes at SS and FF, once with the partitions as
-# their Liberty views and once as netlist and SPEF, and the slack of every
-# partition pin is compared by port group.
+# their Liberty views of that mode and once as netlist and SPEF, and the
+# slack of every partition pin is compared by port group.
 ABSTRACT_BUILD   := $(FLAT_BUILD)/abstract
 ABSTRACT_FIGURES := $(foreach side,abstract flat,$(foreach mode,func shift,$(foreach corner,slow fast,\
                       $(ABSTRACT_BUILD)/$(side)_$(mode)_$(corner).txt)))
 
+ABSTRACT_HEAD_LIBS := $(foreach mode,func shift,$(foreach corner,slow fast,$(call handoff_head_view_$(mode),$(corner))))
+
 # Figure files are named SIDE_MODE_CORNER.txt.
 abstract_word    = $(word $(1),$(subst _, ,$*))
 abstract_session = COMPARE_SIDE=$(call abstract_word,1) COMPARE_FIGURES=$@.new \
-                   COMPARE_HEAD_LIB=$(HEAD_RESULTS)/tae_head_$(call abstract_word,3).lib
+                   COMPARE_HEAD_LIB=$(call handoff_head_view_$(call abstract_word,2),$(call abstract_word,3))
 
-$(ABSTRACT_BUILD)/%.txt: $(FLAT_INPUTS) $(HEAD_RESULTS)/tae_head_slow.lib $(HEAD_RESULTS)/tae_head_fast.lib \
-                         scripts/abstract_compare.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
+$(ABSTRACT_BUILD)/%.txt: $(FLAT_INPUTS) $(ABSTRACT_HEAD_LIBS) scripts/abstract_compare.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
 	@mkdir -p $(ABSTRACT_BUILD)
 	@echo "Abstract comparison session $*"
 	@$(call flat_session,$(call abstract_word,2),$(call abstract_word,3),scripts/abstract_compare.tcl,$(abstract_session)) \
@@ -204,19 +264,24 @@ $(ABSTRACT_BUILD)/%.txt: $(FLAT_INPUTS) $(HEAD_RESULTS)/tae_head_slow.lib $(HEAD
 abstract-compare: $(ABSTRACT_FIGURES)
 	@tclsh scripts/abstract_compare.tcl $(FLAT_BUILD)/abstract_compare.rpt $(ABSTRACT_FIGURES)
 
-# The comparison must fail on a group without pins and on a line that it
-# cannot read.
+# The comparison must fail on a group without pins, on a line that it
+# cannot read, and on scan_en left untimed in shift, as the function view
+# leaves it.
 abstract-compare-bad: $(ABSTRACT_FIGURES)
 	@mkdir -p $(ABSTRACT_BUILD)/bad
 	@for side in abstract flat; do \
 	  grep -v '^PIN [^ ]* scan ' $(ABSTRACT_BUILD)/$${side}_func_slow.txt > $(ABSTRACT_BUILD)/bad/$${side}_func_slow.txt; \
 	done
 	@sed '3s/^PIN /PIN? /' $(ABSTRACT_BUILD)/flat_shift_fast.txt > $(ABSTRACT_BUILD)/bad/flat_shift_fast.txt
+	@sed -E 's/^(PIN [^ ]+ scan scan_en input) [^ ]+ [^ ]+$$/\1 INF INF/' $(ABSTRACT_BUILD)/abstract_shift_slow.txt \
+	    > $(ABSTRACT_BUILD)/bad/abstract_shift_slow.txt
 	@tclsh scripts/abstract_compare.tcl $(ABSTRACT_BUILD)/bad/report.rpt $(ABSTRACT_BUILD)/bad/abstract_func_slow.txt \
 	    $(ABSTRACT_BUILD)/bad/flat_func_slow.txt $(ABSTRACT_BUILD)/abstract_shift_fast.txt \
-	    $(ABSTRACT_BUILD)/bad/flat_shift_fast.txt > $(ABSTRACT_BUILD)/bad/output.txt; status=$$?; \
-	  grep -E 'has no pin|unreadable line' $(ABSTRACT_BUILD)/bad/output.txt | head -3; \
+	    $(ABSTRACT_BUILD)/bad/flat_shift_fast.txt $(ABSTRACT_BUILD)/bad/abstract_shift_slow.txt \
+	    $(ABSTRACT_BUILD)/flat_shift_slow.txt > $(ABSTRACT_BUILD)/bad/output.txt; status=$$?; \
+	  grep -E 'has no pin|unreadable line|does not time' $(ABSTRACT_BUILD)/bad/output.txt | head -4; \
 	  if [ $$status -ne 1 ] || ! grep -q 'group scan has no pin' $(ABSTRACT_BUILD)/bad/output.txt || \
-	     ! grep -q 'unreadable line' $(ABSTRACT_BUILD)/bad/output.txt; then \
+	     ! grep -q 'unreadable line' $(ABSTRACT_BUILD)/bad/output.txt || \
+	     [ $$(grep -c 'abstract does not time u_head[0-3]/scan_en, .*(shift slow)' $(ABSTRACT_BUILD)/bad/output.txt) -ne 8 ]; then \
 	    echo "abstract comparison did not fail as expected"; exit 1; fi; \
-	  echo "abstract comparison failed on both bad inputs, as it must"
+	  echo "abstract comparison failed on all three bad inputs, as it must"
