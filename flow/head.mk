@@ -30,7 +30,7 @@ HEAD_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
                  -o $(HEAD_RESULTS)/1_2_yosys.v -o $(HEAD_RESULTS)/1_2_yosys.sdc
 
-.PHONY: head-synth head-floorplan head-place head-check head-early head-cts head-route \
+.PHONY: head-synth head-floorplan head-place head-check head-early head-cts head-grt head-route \
         head-final head-views head-equiv head-equiv-placed head-clean
 
 head-synth:     $(HEAD_NETLIST)
@@ -131,10 +131,16 @@ head-early: $(HEAD_RESULTS)/3_place.def
 # ----------------------------------------------------------------------------
 
 $(HEAD_STAMPS)/cts: FORCE
-	$(call content_stamp,$@,$(HEAD_CONFIG) $(HEAD_SDC) flow/tae_head/post_cts.tcl,)
+	$(call content_stamp,$@,$(HEAD_CONFIG) $(HEAD_SDC) flow/tae_head/post_cts.tcl flow/common/scan_restitch.tcl,)
 
 $(HEAD_RESULTS)/4_cts.odb: $(HEAD_RESULTS)/3_place.odb $(HEAD_STAMPS)/cts
 	$(HEAD_FLOW_MAKE) do-cts
+
+# Global routing alone, where layout changes are judged
+$(HEAD_RESULTS)/5_1_grt.odb: $(HEAD_RESULTS)/4_cts.odb
+	$(HEAD_FLOW_MAKE) do-5_1_grt
+
+head-grt: $(HEAD_RESULTS)/5_1_grt.odb
 
 $(HEAD_RESULTS)/5_route.odb: $(HEAD_RESULTS)/4_cts.odb
 	$(HEAD_FLOW_MAKE) do-route

@@ -145,7 +145,8 @@ $(TOP_CHECKS)/pass: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/cts: FORCE
-	$(call content_stamp,$@,$(TOP_CONFIG) $(TOP_SDC) flow/tae_top/pre_cts.tcl flow/tae_top/post_cts.tcl,)
+	$(call content_stamp,$@,$(TOP_CONFIG) $(TOP_SDC) flow/tae_top/pre_cts.tcl flow/tae_top/post_cts.tcl \
+	    flow/common/scan_restitch.tcl,)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(TOP_FLOW_MAKE) do-cts

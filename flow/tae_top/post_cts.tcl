@@ -207,6 +207,18 @@ puts [format "Port registers: %d leaves buffered, now mean %.1f ps, %+.1f to %+.
 report_clock_latency -include_internal_latency -clock clk
 report_clock_skew -include_internal_latency -clock clk
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(COMMON_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# The kit's delay cells give a path its hold delay in one cell where
+# buffers stand two or three deep. The platform bars them only with the
+# fractional-drive cells, and the router reaches their pins.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 
 detailed_placement

@@ -4,6 +4,9 @@
 # ============================================================================
 
 estimate_parasitics -global_routing
+
+# Delay cells allowed, as after the tree
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper {*}[env_var_or_empty HOLD_REPAIR_ARGS]
 
 global_route -start_incremental

@@ -40,6 +40,9 @@ estimate_parasitics -global_routing
 # Repair
 # ----------------------------------------------------------------------------
 
+# Delay cells allowed, as after the tree
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # The setup margin covers the few ps by which these estimates read better
 # than the extraction at sign-off, where hold buffers on a bias input had
 # cost 2 ps of function setup.
