@@ -6,16 +6,16 @@
 # The chains are stitched by location before the tree exists, so that
 # neighbouring stages often hang on different leaves, or behind different
 # clock gates, and each such link needs hold delay. Once the tree is built,
-# every chain keeps its flops, its length and its ends, and its stages are
-# reordered so that the flops of one leaf follow each other. The leaves are
-# taken in the order of their flops' mean position in the old chain, which
-# keeps the chain's path through its stripe, and the flops of a leaf keep
-# their old order. Every new link runs straight from a QN to the next SI,
-# and cells that only fed the old links are removed.
+# every chain keeps its flops, its length and its first and last stage,
+# and the stages between are reordered so that the flops of one leaf
+# follow each other. The leaves are taken in the order of their flops'
+# mean position in the old chain, which keeps the chain's path through its
+# stripe, and the flops of a leaf keep their old order. Every new link runs
+# straight from a QN to the next SI, and cells that only fed the old links
+# are removed.
 
 set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
-set sync_pattern [expr {[info exists ::env(SCAN_SYNC_PATTERN)] ? $::env(SCAN_SYNC_PATTERN) : "*sync*"}]
 
 proc restitch_is_flop {inst} {
     string match SDF* [[$inst getMaster] getName]
@@ -148,9 +148,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # New order by leaf
     # --------------------------------------------------------------------
 
+    # The first and last stages stay where they are, so that the ends and
+    # what the crossing list says of them hold. The stages between them
+    # are grouped by leaf, with the first stage's leaf leading and the last
+    # stage's leaf closing.
+    set first [lindex $order 0]
+    set last  [lindex $order end]
+    set first_leaf [[[$first findITerm CLK] getNet] getName]
+    set last_leaf  [[[$last findITerm CLK] getNet] getName]
     set leaves {}
     set index 0
-    foreach inst $order {
+    foreach inst [lrange $order 1 end-1] {
         dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
         incr index
     }
@@ -160,24 +168,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         foreach member $members {
             incr sum [lindex $member 0]
         }
-        lappend keyed [list [expr {double($sum) / [llength $members]}] [lmap member $members {lindex $member 1}]]
+        set key [expr {double($sum) / [llength $members]}]
+        if {$leaf eq $first_leaf} {
+            set key -1.0
+        } elseif {$leaf eq $last_leaf} {
+            set key [expr {double([llength $order])}]
+        }
+        lappend keyed [list $key [lmap member $members {lindex $member 1}]]
     }
-    set new_order {}
+    set new_order [list $first]
     foreach entry [lsort -real -index 0 $keyed] {
         lappend new_order {*}[lindex $entry 1]
     }
-
-    # A chain must not end on the first stage of a synchronizer.
-    if {[string match $sync_pattern [[lindex $new_order end] getName]]} {
-        set index [expr {[llength $new_order] - 2}]
-        while {$index >= 0 && [string match $sync_pattern [[lindex $new_order $index] getName]]} {
-            incr index -1
-        }
-        if {$index < 0} {
-            utl::error FLW 934 "scan restitch: chain $chain holds synchronizer stages only"
-        }
-        set new_order [concat [lreplace $new_order $index $index] [list [lindex $new_order $index]]]
-    }
+    lappend new_order $last
 
     set before [restitch_leaf_changes $order]
     set after  [restitch_leaf_changes $new_order]
