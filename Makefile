@@ -75,7 +75,8 @@ signoff-head: head-final head-views
 signoff-top: signoff-head top-final
 	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS)
 
-# The project's own checks; every one runs even when one before it fails
+# The project's own checks; every one runs even when one before it fails.
+# The peak and idle simulations of the power check run side by side.
 own-checks: head-final top-final
 	scripts/ci_steps.sh \
 	  "scan-shift|$(MAKE) scan-shift" \
@@ -83,7 +84,8 @@ own-checks: head-final top-final
 	  "flat-timing|$(MAKE) flat-timing" \
 	  "clock-levels|$(MAKE) clock-levels" \
 	  "vt-share|$(MAKE) vt-share" \
-	  "idle-power|$(MAKE) idle-power" \
+	  "hold-classes|$(MAKE) hold-classes" \
+	  "idle-power|$(MAKE) -j3 idle-power" \
 	  "ir-drop|$(MAKE) ir-drop" \
 	  "drop-maps|$(MAKE) drop-maps" \
 	  "floorplan|$(MAKE) top-floorplan-check floorplan-check"

@@ -110,14 +110,17 @@ alone, and the make run ends with that failure (exit 2).
 R35: release 1.0 from a clean checkout
 ==========================================
 
-A fresh clone of commit d2f90fc, the commit tagged ``v1.0``, ran ``make
+A fresh clone of commit d2f90fc, release 1.0, ran ``make
 -j3 -k signoff handoff SIGNOFF_JOBS=8`` with an empty build folder and an
 empty environment beside ``PATH`` and ``HOME``, in 41 minutes and 38
 seconds. The final netlists and DEFs of both levels are the same as those
 of the working build (compared without their tool stamp lines), the top's
 GDS has the same content (KLayout's layout comparison, the files differing
 only in their time stamps), every other hand-off view has the same
-checksum, and the drop maps that it drew are the committed files.
+checksum, and the drop maps that it drew are the committed files. A tag
+``v1.0`` was made in the working checkout of that session, but it was
+never part of the repository, which holds no tag, so the release is named
+by its commit alone.
 
 ::
 

@@ -37,6 +37,8 @@ hold_session = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_SPEF=$(3) HOLD_LIBS="$(HOLD_LIB
 
 # The layouts are read as they stand and never rebuilt from here, since
 # their own targets may be running. A change of content redoes the report.
+.PRECIOUS: $(HOLD_BUILD)/stamps/%
+
 $(HOLD_BUILD)/stamps/%: FORCE
 	@for file in $(call hold_db,$*) $(call hold_spef,$*) $(HOLD_LIBS_$*); do \
 	  [ -r $$file ] || { echo "FAIL  cannot read $$file"; exit 1; }; done
@@ -51,8 +53,20 @@ $(HOLD_BUILD)/%.rpt: $(HOLD_BUILD)/stamps/% scripts/hold_classes.tcl $$(HOLD_SDC
 	  if [ $$status -eq 0 ]; then mv $@.new $@; exit 0; fi; \
 	  grep -h '^FAIL\|^Error\|ERROR' $(HOLD_BUILD)/$*.log | head -5; exit 1
 
+# Targets of release 1.1: at most half of release 1.0's count at each
+# level (3,133 in the partition and 7,083 in the top, run R36)
+HOLD_LIMIT_tae_head := 1550
+HOLD_LIMIT_tae_top  := 3550
+
 hold-classes: $(HOLD_BUILD)/tae_head.rpt $(HOLD_BUILD)/tae_top.rpt
 	@grep -hv '^  ' $^
+	@status=0; for level in tae_head tae_top; do \
+	  limit=$$([ $$level = tae_head ] && echo $(HOLD_LIMIT_tae_head) || echo $(HOLD_LIMIT_tae_top)); \
+	  count=$$(sed -n "s/^HOLD CLASSES DONE $$level \([0-9]*\)$$/\1/p" $(HOLD_BUILD)/$$level.rpt); \
+	  if [ -z "$$count" ]; then echo "FAIL  no count in $(HOLD_BUILD)/$$level.rpt"; status=1; \
+	  elif [ $$count -le $$limit ]; then echo "PASS  $$level: $$count hold buffers, at most $$limit"; \
+	  else echo "FAIL  $$level: $$count hold buffers, at most $$limit"; status=1; fi; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad input
