@@ -11,7 +11,9 @@ Ionian-TAE design review
 ========
 
 The plan was reviewed twice before design work, each time against the
-requirements and the plan alone. The reviews worked concrete cases through
+requirements and the plan alone, and its clock gating again when the top's
+data registers were gated for release 1.1 (third review, against the
+requirements and the changed Section 3.4 alone). The reviews worked concrete cases through
 the plan and kept only faults that they could show with a failing case.
 The first review covered ordinary operation, limits and mode changes, and
 budgets. The second covered the bias tile hand-over between heads, the
@@ -87,3 +89,34 @@ R-17   Output budgets counted from the ``clk`` port    serious    Port budgets c
        clock insertion                                             registers sit on an early branch of the         row ``port_clock_insertion``)
                                                                    top's tree with an insertion limit
 =====  ==============================================  =========  ==============================================  ====================================
+
+The findings of the third review, on the gating of the top's data
+registers (specification, Section 3.4), are listed below. None of them
+was a fault of the design as built. Each rested on a point that the
+changed section left open, and each is now stated there.
+
+=====  ==============================================  =========  ==============================================  ====================================
+Row    Failing case                                    Severity   Fix                                             Cover
+=====  ==============================================  =========  ==============================================  ====================================
+R-18   A bias beat accepted while the engine waits     moderate   The section states that the corner-turn and     ``test=workload``, ``test=ending``
+       for a row is lost if the bias write branch is              write gates open a cycle ahead of each beat
+       enabled only by a row in progress                          or drain that loads them, whatever the row
+R-19   A tready of the form "not full or popping"      moderate   ``s_bias_tready`` is ``ready_q``, high only     every bench run, random streams
+       accepts a beat into an entry whose gate is                 while the entry at the write pointer is free    (``test=random``)
+       closed
+R-20   The merge gate's enable from ``res_valid`` had  moderate   ``res_valid`` is a partition register, and the  top sign-off ``slack`` (gating
+       no budget against the gate's early clock                   section derives the path within the 640 ps      checks), ``make flat-timing``
+                                                                  outside the partition
+R-21   If the merge registers lost their own load      minor      The gate's enable is a superset there, and      ``test=slow_sink``
+       enables, a captured beat would be overwritten              each register keeps its own load enable
+       under back-pressure
+R-22   The decoded beat's control fields were not      minor      They loaded with ``pop_data`` before as they    ``test=ending``, ``test=mixed``
+       shown to load as before                                    do now
+R-23   The new gates' test enables were not given,     minor      Every gate takes the top group's retimed        ``make scan-shift`` (20 chains)
+       and a gate open at random in shift drops bits              ``scan_en``
+R-24   The load wake costs a cycle at each of two      minor      The section counts one cycle at each ready      ``test=workload`` (FIGURE
+       ready stages, not one cycle                                stage                                           row_cycles)
+R-25   Results held back by ``m_res_tready`` keep the  minor      The idle statement names its conditions         ``make idle-power`` (workload idle
+       merge gate open, against the idle statement                                                                window)
+=====  ==============================================  =========  ==============================================  ====================================
+

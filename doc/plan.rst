@@ -361,9 +361,12 @@ test enable.
 
 Each partition gates the clock of its datapath (score, softmax, value and
 output units) with one gate near the root of each branch. A branch is
-enabled while the head has a row in progress or a result to send. The top
-gates the corner-turn buffer, the bias write logic and the result merge in
-the same way.
+enabled while the head has a row in progress or a result to send. The
+top's corner-turn buffer and bias write registers are each behind a gate
+whose enable is registered one cycle ahead from the beat or the drain
+that loads them (a shifted key, a written beat, a padded or drained
+column), so they load on exactly the edges that need them, whether or not
+a row has started.
 
 The load path is gated by the stream's valid. The load ingress of the top
 and the load interface of each partition hold ``tready`` (``load_ready``)
@@ -374,7 +377,59 @@ partition's input register) are behind a gate that opens with ready, so no
 port input reaches a gate enable. The ingress's two pair registers and each
 partition's query and gate slots are behind gates that open only for the
 beat that writes them. Control registers stay on the ungated branch. The
-wake costs one cycle at the first beat after an idle stream.
+wake costs one cycle at each of the two ready stages, the ingress and the
+partition's load interface, at the first beat after an idle stream.
+
+The top's other data registers load only on the cycles given below, and
+each group is behind a gate whose enable, formed in the same cycle, is the
+group's load condition. Where the enable covers more cycles than the
+loads (the result merge), each register keeps its own load enable behind
+the gate. Every such register therefore changes on exactly the edges on
+which it changed as an enabled register, and the ports see the same
+cycles as before. No port input reaches these enables, and every gate
+takes the top group's retimed ``scan_en`` on its test enable
+(Section 3.3).
+
+=====================================  =====================================  ==========================================
+Gate                                   Registers                              Enable
+=====================================  =====================================  ==========================================
+``u_bias_store.g_read[h]``             ``bias_rd_data[h]``, 128 each          ``read_issued[h]``, the registered read
+(``u_read_clock_gate``, one a head)                                           enable of head ``h``
+``u_bias_ingress.g_entry[e]``          ``fifo_data[e]``, ``fifo_header[e]``,  ``ready_q`` and the write pointer at ``e``
+(``u_entry_clock_gate``, two)          ``fifo_last[e]``                       (both registers)
+``u_bias_ingress.u_beat_clock_gate``   ``d_data`` and the decoded beat        ``pop_data``, a data beat leaving the FIFO
+                                       (``d_write`` to ``d_tile_last``)
+``u_result_merge.u_merge_clock_gate``  ``capture_*``, ``next_*``,             a transfer from a head (``res_valid`` and
+                                       ``out_data``                           ``res_ready``), a captured beat, or a beat
+                                                                              in the next slot
+=====================================  =====================================  ==========================================
+
+The bias FIFO's ``s_bias_tready`` is ``ready_q`` (with the core reset),
+a register that is high only while the entry at the write pointer is free,
+so a beat is accepted only on a cycle in which that entry's gate is open.
+The decoded beat (``d_write`` to ``d_tile_last``) loaded with ``pop_data``
+before, as it does now. ``d_data`` was copied on every edge before and now
+loads only with a data beat. It is read only in the cycle after a data
+beat (``d_valid``), by the corner-turn column and by the write data
+register, whose gate opens on that cycle for a written beat and otherwise
+takes the drained row, so no output changes.
+
+The result merge's gate used to take a registered enable that also opened
+on every ready pulse, which repeats every other cycle while no head has a
+result. Its enable is now formed in the cycle itself, from the partitions'
+``res_valid`` pins, the merge's ``res_ready`` registers and its two valid
+flags. ``res_valid`` comes straight from a partition register, and the
+partition's budgets (Section 5.1) keep 640 ps of the period outside the
+partition, in which the top's wire, three gates and the gate's setup of
+about 70 ps at SS must fit, less the time by which the gate's clock pin
+arrives ahead of the registers (about one tree level). The top's sign-off
+times this as a gating check, and flat timing times it across the
+boundary.
+
+While the engine waits for a row with its results drained and no bias
+beat arriving, only the bias FIFO entry at the write pointer of these
+gates opens, on every cycle that bias ready is high. Results held back by
+``m_res_tready`` keep the merge's gate open until they leave.
 
 4 Floorplan
 ===========

@@ -186,7 +186,7 @@ enable. The stages are listed below, with the scan flop counts of R23.
 Stage  Register                           Clock             Input                   Drives
 =====  =================================  ================  ======================  =====================================
 1      ``u_clock_reset.scan_en_retimed``  ``scan_clk_top``  ``scan_en`` AND         SE of the top's 6,090 scan flops, test
-                                                            ``scan_mode``           enable of its 7 clock gates, and the
+                                                            ``scan_mode``           enable of its 14 clock gates, and the
                                                                                     partitions' ``scan_en``
 2      ``scan_en_q`` in each partition    the partition's   stage 1 AND             SE of the partition's 6,311 scan
                                           own scan clock    ``scan_mode``           flops and test enable of its 9 clock
@@ -229,6 +229,11 @@ top        ``u_bias_ingress.u_write_clock_gate``                 bias write logi
 top        ``u_cg_entry`` of both entries in ``u_load_ingress``  ingress FIFO entries
 top        ``u_cg_pair`` of both pairs in ``u_load_ingress``     pair registers
 top        ``u_result_merge.u_merge_clock_gate``                 result merge
+top        ``u_read_clock_gate`` of each head in                 bias read data registers
+           ``u_bias_store``
+top        ``u_entry_clock_gate`` of both entries in             bias FIFO entries
+           ``u_bias_ingress``
+top        ``u_bias_ingress.u_beat_clock_gate``                  decoded bias beat
 =========  ====================================================  ===========================
 
 3.3 Scan mode
