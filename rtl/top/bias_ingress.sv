@@ -54,14 +54,22 @@ module bias_ingress (
   assign push          = s_bias_tvalid & s_bias_tready;
 
   // The free entry takes the port whenever ready is high. A push only moves
-  // the pointer.
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (ready_q & (write_pointer == entry[0])) begin
-        fifo_data[entry]   <= s_bias_tdata;
-        fifo_header[entry] <= s_bias_tuser;
-        fifo_last[entry]   <= s_bias_tlast;
-      end
+  // the pointer. Each entry sits behind a gate that opens on those cycles,
+  // whose enable comes from registers only.
+  logic [1:0] entry_clk;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    tae_clock_gate u_entry_clock_gate (
+      .clk         (clk),
+      .enable      (ready_q & (write_pointer == entry[0])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      fifo_data[entry]   <= s_bias_tdata;
+      fifo_header[entry] <= s_bias_tuser;
+      fifo_last[entry]   <= s_bias_tlast;
     end
   end
 
@@ -243,22 +251,27 @@ module bias_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_data) begin
-      d_write      <= ~mode;
-      d_shift      <= mode;
-      d_head       <= head_index;
-      d_address    <= {query_index, group_index};
-      d_group      <= key_index[7:4];
-      d_fill       <= {1'b0, key_index[3:0]} + 5'd1;
-      d_group_last <= mode & ((key_index[3:0] == 4'd15) | key_end);
-      d_tile_last  <= tile_end;
-    end
-  end
+  // The decoded beat loads only with a data beat and is used only behind
+  // d_valid, so it sits behind a gate that opens with pop_data.
+  logic beat_clk;
 
-  // Copied every cycle and used only behind d_valid.
-  always_ff @(posedge clk) begin
-    d_data <= head_data;
+  tae_clock_gate u_beat_clock_gate (
+    .clk         (clk),
+    .enable      (pop_data),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    d_write      <= ~mode;
+    d_shift      <= mode;
+    d_head       <= head_index;
+    d_address    <= {query_index, group_index};
+    d_group      <= key_index[7:4];
+    d_fill       <= {1'b0, key_index[3:0]} + 5'd1;
+    d_group_last <= mode & ((key_index[3:0] == 4'd15) | key_end);
+    d_tile_last  <= tile_end;
+    d_data       <= head_data;
   end
 
   // --------------------------------------------------------------------------

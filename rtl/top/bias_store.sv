@@ -7,6 +7,7 @@ module bias_store (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_mode,
+  input  logic              scan_en,
 
   input  logic              read_select,
   input  logic              write_enable,
@@ -155,11 +156,20 @@ module bias_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int head = 0; head < 4; head++) begin
-      if (read_issued[head]) begin
-        bias_rd_data[head] <= sram_read_data[head][read_buffer[head]];
-      end
+  // Each head's read data register loads only on the edge after its read,
+  // so it sits behind a gate of its own that opens with read_issued.
+  logic [3:0] read_clk;
+
+  for (genvar head = 0; head < 4; head++) begin : g_read
+    tae_clock_gate u_read_clock_gate (
+      .clk         (clk),
+      .enable      (read_issued[head]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[head])
+    );
+
+    always_ff @(posedge read_clk[head]) begin
+      bias_rd_data[head] <= sram_read_data[head][read_buffer[head]];
     end
   end
 

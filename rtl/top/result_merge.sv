@@ -112,16 +112,12 @@ module result_merge (
   // Gated data registers
   // --------------------------------------------------------------------------
 
+  // The gate opens on the cycles in which one of its registers may load: a
+  // transfer, a captured beat, or a beat waiting in the next slot.
   logic merge_clock_enable;
   logic merge_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_clock_enable <= 1'b0;
-    end else begin
-      merge_clock_enable <= (|ready_next) | transfer | next_valid_next;
-    end
-  end
+  assign merge_clock_enable = transfer | capture_valid | next_valid;
 
   tae_clock_gate u_merge_clock_gate (
     .clk         (clk),

@@ -186,6 +186,7 @@ module tae_top (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en_retimed),
     .read_select   (bias_read_select),
     .write_enable  (bias_write_enable),
     .write_head    (bias_write_head),
