@@ -34,20 +34,25 @@ a multiplexer each, since the kit has no enable flop) and the inverters
 behind the kit's inverting flops take more cells than planned. The clock
 gates of the load path (Section 3.4) then took the place of the gated
 registers' hold multiplexers, about 2,000 cells in each partition and
-3,000 in the top, which gives the planned size of the current netlist. The placed design adds the scan
-flops' growth, the clock trees, repair and about 3,100 hold buffers in
-each partition and 7,300 in the top, most of them at the SRAM inputs and
-on the scan links.
+3,000 in the top, and the gates of the top's bias and result registers
+(Section 3.4) removed 1,300 more in the top, which gives the planned size
+of the current netlist. The placed design adds the scan flops' growth,
+the clock trees, repair and the hold buffers, 878 in each partition and
+2,469 in the top (run R37). Release 1.0 had 3,133 and 7,083, of which the
+scan links took 72% in the partition and 36% in the top, and the SRAM
+inputs 9% and 4% (run R36). The chains are now reordered by clock leaf
+after the tree (Section 3.3), and hold repair may use the kit's delay
+cells.
 
 =================  =========  ===============  ================  ===============  ==================  =========================
 Item               Instances  First estimate   First synthesis   Synthesis, now   Placed, now         SRAMs
 =================  =========  ===============  ================  ===============  ==================  =========================
-``tae_head``       4          26,000 each      33,400 each       31,400 each      37,200 each         4 x ``fakeram_256x128``
-``tae_top`` logic  1          12,000           19,100            16,100           28,700              8 x ``fakeram_256x128``
-Engine                        116,000          152,500           141,600          177,400             24
+``tae_head``       4          26,000 each      33,400 each       31,400 each      34,800 each         4 x ``fakeram_256x128``
+``tae_top`` logic  1          12,000           19,100            14,900           23,100              8 x ``fakeram_256x128``
+Engine                        116,000          152,500           140,500          162,400             24
 =================  =========  ===============  ================  ===============  ==================  =========================
 
-Placed counts are logic cells of the final layouts (run R21), without the
+Placed counts are logic cells of the final layouts (run R37), without the
 tap cells (1,919 in each partition and 5,426 in the top) and without fill
 and decap cells.
 
@@ -346,9 +351,12 @@ The scan groups are the top and the four partitions. In shift mode each
 group is clocked by its own scan clock, with rising edges 2 ns apart. The
 margin over the required 1.5 ns covers the difference in insertion delay
 between groups. There are 20 chains, four per group, with all lengths
-within 5% of each other. A chain that crosses groups runs from a later
-phase to an earlier one, so the receiving group samples before the sending
-group shifts, and such a crossing is timed as an ordinary path. Scan enable
+within 5% of each other. Each chain is stitched by location after global
+placement and reordered by clock leaf once the tree is built, keeping its
+ends, so that neighbouring stages share a leaf. A chain that crosses
+groups runs from a later phase to an earlier one, so the receiving group
+samples before the sending group shifts, and such a crossing is timed as
+an ordinary path. Scan enable
 is retimed once in the top group and once in each partition, on that
 group's own clock, and each retiming register takes ``scan_en`` AND
 ``scan_mode``, so the retimed enable is 0 in function mode and no path

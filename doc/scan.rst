@@ -21,12 +21,12 @@ the top's two reset synchronizers, whose asynchronous clear has no scan
 flop in the kit.
 
 The groups and their clocks are listed below. The scan flop counts are the
-sums of the chain lengths that run R23 traced in the final netlists.
+sums of the chain lengths that run R41 traced in the final netlists.
 
 ===========  ================  =========  =========  ========  ==========
 Group        Scan clock port   Rise (ns)  Fall (ns)  Chains    Scan flops
 ===========  ================  =========  =========  ========  ==========
-top          ``scan_clk_top``  0          5          0 to 3    6,090
+top          ``scan_clk_top``  0          5          0 to 3    6,089
 ``u_head0``  ``scan_clk_h0``   2          7          4 to 7    6,311
 ``u_head1``  ``scan_clk_h1``   4          9          8 to 11   6,311
 ``u_head2``  ``scan_clk_h2``   6          11         12 to 15  6,311
@@ -61,6 +61,15 @@ the scan pins. A chain never ends on the first stage of a synchronizer. In
 the partition the western end is the pin edge, which faces the spine in
 every copy because the western copies are mirrored.
 
+Once the clock tree is built, and before timing repair, each chain is
+reordered by clock leaf (``flow/common/scan_restitch.tcl``). It keeps its
+flops, its length and its first and last stage. The stages between are
+grouped by the leaf that clocks them, the leaves in the order of their
+flops' mean position in the stitched chain, and the flops of one leaf in
+their stitched order. Neighbouring stages then share a leaf in all but
+265 of the partition's 6,307 links and 346 of the top's 6,085, so that
+their links need no hold delay (``runs/hold-buffers.rst``).
+
 Chain ``k`` of a partition runs from its ``scan_in[k]`` to its
 ``scan_out[k]``. The top connects chain ``k`` of partition ``h`` to the
 top ports ``scan_in[4 + 4h + k]`` and ``scan_out[4 + 4h + k]`` through
@@ -69,7 +78,7 @@ buffers only, with no register between them.
 2.2 Lengths
 -----------
 
-The chains as R23 traced them in the final netlists are listed below. The
+The chains as R41 traced them in the final netlists are listed below. The
 four partitions are copies of one netlist, so their chains repeat. Stages
 are counted from 1 at ``scan_in``.
 
@@ -77,28 +86,28 @@ are counted from 1 at ``scan_in``.
 Chain  Group        Partition chain  Stages  Inversions  At the output
 =====  ===========  ===============  ======  ==========  =============
 0      top                           1,522   1,522       true
-1      top                           1,523   1,523       inverted
+1      top                           1,522   1,522       true
 2      top                           1,522   1,522       true
 3      top                           1,523   1,523       inverted
-4      ``u_head0``  0                1,577   1,577       inverted
+4      ``u_head0``  0                1,577   1,587       inverted
 5      ``u_head0``  1                1,578   1,580       true
-6      ``u_head0``  2                1,578   1,582       true
-7      ``u_head0``  3                1,578   1,580       true
-8      ``u_head1``  0                1,577   1,577       inverted
+6      ``u_head0``  2                1,578   1,608       true
+7      ``u_head0``  3                1,578   1,584       true
+8      ``u_head1``  0                1,577   1,587       inverted
 9      ``u_head1``  1                1,578   1,580       true
-10     ``u_head1``  2                1,578   1,582       true
-11     ``u_head1``  3                1,578   1,580       true
-12     ``u_head2``  0                1,577   1,577       inverted
+10     ``u_head1``  2                1,578   1,608       true
+11     ``u_head1``  3                1,578   1,584       true
+12     ``u_head2``  0                1,577   1,587       inverted
 13     ``u_head2``  1                1,578   1,580       true
-14     ``u_head2``  2                1,578   1,582       true
-15     ``u_head2``  3                1,578   1,580       true
-16     ``u_head3``  0                1,577   1,577       inverted
+14     ``u_head2``  2                1,578   1,608       true
+15     ``u_head2``  3                1,578   1,584       true
+16     ``u_head3``  0                1,577   1,587       inverted
 17     ``u_head3``  1                1,578   1,580       true
-18     ``u_head3``  2                1,578   1,582       true
-19     ``u_head3``  3                1,578   1,580       true
+18     ``u_head3``  2                1,578   1,608       true
+19     ``u_head3``  3                1,578   1,584       true
 =====  ===========  ===============  ======  ==========  =============
 
-The chains are 1,522 to 1,578 stages long, 3.55% apart (R23), within the
+The chains are 1,522 to 1,578 stages long, 3.55% apart (R41), within the
 specification's 5% balance limit. A full load or unload takes 1,578 shift
 edges, set by the longest chain.
 
@@ -106,27 +115,30 @@ edges, set by the longest chain.
 -------------
 
 The kit's scan flop has only the inverted output ``QN``, so every stage
-inverts. Most links between stages hold buffers only. In four links of the
+inverts. Most links between stages hold buffers only. In 23 links of the
 partition, timing repair rebuffered a flop's output with inverters, and the
-next stage's scan input is taken from behind two of them. These links are
-listed below. The table is generated by ``tclsh
-scripts/scan_chain_links.tcl`` from the final netlists of R23, and link
-``i`` runs from stage ``i`` to stage ``i + 1``.
+next stage's scan input is taken from behind an even number of them. These
+links are listed below. The table is generated by ``tclsh
+scripts/scan_chain_links.tcl`` from the final netlists of R41, and link
+``i`` runs from stage ``i`` to stage ``i + 1`` (link 0 from ``scan_in``,
+the last link to ``scan_out``).
 
-===============  ===============  ====  =========
-Partition chain  Top chains       Link  Inverters
-===============  ===============  ====  =========
-1                5, 9, 13, 17     346   2
-2                6, 10, 14, 18    425   2
-2                6, 10, 14, 18    703   2
-3                7, 11, 15, 19    873   2
-===============  ===============  ====  =========
+===============  ===============  ==========================================  =========
+Partition chain  Top chains       Links                                       Inverters
+===============  ===============  ==========================================  =========
+0                4, 8, 12, 16     137, 141, 1047, 1050, 1577                  2 each
+1                5, 9, 13, 17     594                                         2
+2                6, 10, 14, 18    621, 622, 623, 627, 629, 832, 838, 1235,    2 each
+                                  1309, 1348, 1365, 1401, 1404
+2                6, 10, 14, 18    630                                         4
+3                7, 11, 15, 19    917, 918, 919                               2 each
+===============  ===============  ==========================================  =========
 
 No other link of either level holds an inverter, and the top adds none
-between its ports and the partitions' pins. The pairs account for the
+between its ports and the partitions' pins. The inverters account for the
 difference between inversions and stages in Section 2.2.
 
-Because every added inverter has its partner in the same link, the value
+Because every link holds an even number of added inverters, the value
 of a stage depends on its position alone. Stage ``i`` of a chain stores
 (as its ``Q``, the complement of ``QN``) the bit applied to ``scan_in``
 inverted ``i - 1`` times, and a bit leaves ``scan_out`` inverted when the
@@ -151,7 +163,7 @@ of stages. A crossing toward a later phase would swap the two margins, but
 its receiving stage would take a bit in the same period as the sending
 stage, one edge ahead of the stage count.
 
-None of the 20 chains of the final netlists crosses groups (R23). Chains 0
+None of the 20 chains of the final netlists crosses groups (R41). Chains 0
 to 3 hold top registers only, and each of chains 4 to 19 lies inside one
 partition. The chain trace of Section 5 fails when a chain crosses toward
 an equal or later phase.
@@ -180,12 +192,12 @@ each time on the group's own clock. Each retiming register takes
 ``scan_en`` AND ``scan_mode``, so its output is 0 from the first clock edge
 of function mode. Both retiming registers are plain flops and sit on no
 chain, because a scan flop there would shift chain data into its own
-enable. The stages are listed below, with the scan flop counts of R23.
+enable. The stages are listed below, with the scan flop counts of R41.
 
 =====  =================================  ================  ======================  =====================================
 Stage  Register                           Clock             Input                   Drives
 =====  =================================  ================  ======================  =====================================
-1      ``u_clock_reset.scan_en_retimed``  ``scan_clk_top``  ``scan_en`` AND         SE of the top's 6,090 scan flops, test
+1      ``u_clock_reset.scan_en_retimed``  ``scan_clk_top``  ``scan_en`` AND         SE of the top's 6,089 scan flops, test
                                                             ``scan_mode``           enable of its 14 clock gates, and the
                                                                                     partitions' ``scan_en``
 2      ``scan_en_q`` in each partition    the partition's   stage 1 AND             SE of the partition's 6,311 scan
@@ -365,13 +377,16 @@ document does not report. The capture, entry and exit sequences of Section
 4.2 are not simulated.
 
 The runs are listed below. R23 ran on the final netlists of the partition
-of commit c974cf9 and the top of commit 8da3064.
+of commit c974cf9 and the top of commit 8da3064, and R41 on those of
+commit 7ed6d10, with the chains reordered by clock leaf.
 
 ==========================================  ====  ========  =================================================
 Netlists                                    Run   Result    Note
 ==========================================  ====  ========  =================================================
 partition alone, final                      R23   pass      4 chains, 1,594 or 1,595 bits checked in each
 top with four partitions, final             R23   pass      20 chains, 1,594 to 1,650 bits checked in each
+partition alone, final                      R41   pass      4 chains, 1,594 or 1,595 bits checked in each
+top with four partitions, final             R41   pass      20 chains, 1,594 to 1,650 bits checked in each
 partition of R10, chain 2 cut at its        R11   fail      chain 2 unknown from the cut on, the other three
 middle stage                                                pass, as intended
 ==========================================  ====  ========  =================================================
