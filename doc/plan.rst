@@ -49,7 +49,7 @@ Item               Instances  First estimate   First synthesis   Synthesis, now 
 =================  =========  ===============  ================  ===============  ==================  =========================
 ``tae_head``       4          26,000 each      33,400 each       31,400 each      34,800 each         4 x ``fakeram_256x128``
 ``tae_top`` logic  1          12,000           19,100            14,900           23,100              8 x ``fakeram_256x128``
-Engine                        116,000          152,500           140,500          162,400             24
+Engine                        116,000          152,500           140,400          162,400             24
 =================  =========  ===============  ================  ===============  ==================  =========================
 
 Placed counts are logic cells of the final layouts (run R37), without the

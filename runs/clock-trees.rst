@@ -93,3 +93,38 @@ Attempts 1 and 2 were judged at the tree step from placement estimates and
 not routed. Attempt 3 was routed but not signed off, and used the R16
 partition views. A trunk of own buffers combined with attempt 4's
 partition tree was not tried.
+
+5 Release 1.1 (R41)
+===================
+
+Release 1.1 keeps attempt 4's tree plan. Its new gates in the top
+(specification, Section 3.4) and the partition's SRAM clocks taken from
+higher in its tree moved the balance point, and ``make clock-breakdown``
+on the final netlists of commit 7ed6d10 gives the stream port registers
+489.4 to 547.1 ps at SS (mean 510.3 ps), against 449 to 521 ps in release
+1.0. The stages of their clock path are listed below, in ps, as the
+breakdown reports them.
+
+========================  ==========  =====  =====  =====  =====
+Stage                     Registers   Cells  Mean   Min    Max
+========================  ==========  =====  =====  =====  =====
+port buffer               1,439       1.0    49.7   49.7   49.7
+buffers to multiplexer    1,439       5.0    158.9  158.9  158.9
+clock multiplexer         1,439       1.0    33.3   33.3   33.3
+top tree                  1,439       5.0    187.4  182.9  256.7
+top clock gate            1,422       1.0    36.0   29.6   37.9
+leaf                      1,439       1.0    45.5   31.7   59.7
+clock pin of register     1,439       \-     510.3  489.4  547.1
+========================  ==========  =====  =====  =====  =====
+
+The partitions' registers arrive at 424.9 to 502.6 ps (mean 467.8 ps),
+their clock pins at 239 to 295 ps. The top's tree after the multiplexer
+(five levels, 187 ps) is as deep as the path to the partition pins and
+the partitions' trees, because the tree builder balances the top's
+registers against the partitions' flops. No new attempt was made in this
+release. A tree that clocked the port registers early would skew them
+against the registers they feed and against the partitions' input
+registers, by the 190 to 285 ps of Section 3, and the hold delay for that
+is what release 1.1 set out to remove (``runs/hold-buffers.rst``). The
+item stays pending.
+

@@ -296,3 +296,53 @@ the target. The targets run outside CI. The proofs cover the RTL of each
 module alone. A mutant that changes a module's outputs only under inputs
 that the top never gives would fail here although it is equivalent at the
 top, which did not happen for these three.
+
+===========================================
+R39 and R40: mutant draws of release 1.1
+===========================================
+
+The partition's whole run of release 1.1 drew the same mutants as release
+1.0's (R24), since the partition's RTL did not change, and the top's run
+drew afresh on the changed RTL. The partition's survivors had not been
+listed before. Both levels meet both bars. The testbench is now part of the
+specification's locked files, so no survivor got a new test in this
+release, and every survivor is listed below as a miss of the bench.
+
+=========  ======================  ====================  ===================
+Level      All modules             Control logic         Run
+=========  ======================  ====================  ===================
+partition  28 of 30 (93.3%)        16 of 20 (80%)        R24, R39
+top        27 of 30 (90%)          17 of 20 (85%)        R40
+=========  ======================  ====================  ===================
+
+The survivors are listed below as the sign-off command names them. The
+reading of each is the project's, and "not analysed" marks those that were
+not worked through.
+
+=========  ====  ====================================================  ===========================================================
+Level      No.   Mutant                                                Reading
+=========  ====  ====================================================  ===========================================================
+partition  11    reset value of ``u_load.wake_count`` 2 in place of 0  not analysed; the wake count only holds ready up after a
+                                                                       reset for two more cycles
+partition  29    ``row_nqm1[14]`` stuck at 0 in the last-query         reached only by rows of 16,384 queries or more, which no
+                 compare                                               bench run gives; not proved
+partition  92    ``~scan_mode`` stuck at 1 in the SRAM chip enable     equivalent in function mode, where ``scan_mode`` is 0;
+                                                                       not proved
+partition  94    ``start`` inverted as the load condition of           not analysed
+                 ``u_ctrl.cur_nkm1``
+partition  98    reset value of ``u_ctrl.done_count`` changed          not analysed
+partition  103   ``rst_n`` stuck at 1 as the reset of ``u_ctrl.cpd``   not analysed
+top        17    ``scan_mode`` stuck at 1 in the top's scan enable     the mutant of R18 proved under the interface rule on
+                 retiming                                              ``scan_en`` (R33)
+top        21    ``copy_defer`` inverted as the load condition of      the mutant proved in R33
+                 ``def_slot``
+top        27    a partition's busy term cut to ``cpd``                caught by the design's assertion of the busy term, which
+                                                                       the check does not run; as in R18
+top        91    ``start`` stuck at 1 as the load condition of         the mutant proved in R33
+                 ``u_ctrl.cur_nkm1``
+top        97    the wake count's condition to count down inverted     not analysed; in R18 the wake rule's assertion caught a
+                                                                       like mutant (98), which the check does not run
+top        99    ``ostate != OS_IDLE`` stuck at 0 in ``out_active``    not analysed; R8 argued a like mutant of the busy term
+                                                                       equivalent (mutant 98 there)
+=========  ====  ====================================================  ===========================================================
+

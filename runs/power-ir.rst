@@ -127,6 +127,13 @@ Picture                           Scale, 0 to  Worst pins
 ``runs/drop_tae_top_shift.png``   3.26 mV      VDD (155.1, 358.8) um, VSS (110.7, 275.4) um
 ================================  ===========  ============================================
 
+The table gives the pictures as R23 drew them. Release 1.1's layouts
+were analysed again in R41 (``runs/release-1.1.rst``), and the committed
+pictures are now drawn from those analyses, whose worst drops are 1.94 mV
+(VDD) and 1.87 mV (VSS) in the partition and 10.65 and 11.46 mV at the top
+in function mode, and 0.36 and 0.28 mV in the partition and 4.25 and
+2.21 mV at the top in shift mode.
+
 In the partition the drop spreads over the logic rows on its west side;
 at the top it lies on the spine and the horizontal channel, the only
 places with top cells. ``make drop-map-bad`` shows the script refusing a

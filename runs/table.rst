@@ -51,4 +51,10 @@ R32  c8c7201  tae_top   sign-off, release bars          +20.9     0         +8.5
 R33  476f5dc  engine    mutant proofs, 17, 21, 91       \-        \-        \-           \-        \-   \-          mutants.rst
 R34  964eef5  engine    clean checkout, make signoff    +20.9     0         +7.7         \-        0    \-          clean-run.rst
 R35  d2f90fc  engine    release 1.0, clean checkout     +20.9     0         +7.7         \-        0    \-          clean-run.rst
+R36  729f414  engine    hold classes, release 1.0       \-        \-        \-           \-        \-   \-          hold-buffers.rst
+R37  df9e00f  engine    hold repair, global route       +12.0     0         \-           1 track   \-   \-          hold-buffers.rst
+R38  729f414  engine    power by cell group             \-        \-        \-           \-        \-   \-          idle-power.rst
+R39  7ed6d10  tae_head  sign-off, whole run, recorded   +25.5     0         +12.0        \-        0    5,405       release-1.1.rst
+R40  7ed6d10  tae_top   sign-off, whole run, recorded   +16.2     0         +8.9         \-        0    3,695       release-1.1.rst
+R41  7ed6d10  engine    own checks, release 1.1         +16.1     0         +8.7         \-        \-   \-          release-1.1.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
