@@ -90,11 +90,16 @@ the paths are these.
   gated registers that drive its address, data and enables, whose inputs
   need 50 ps of hold.
 
-The top's own registers spread from 414 to 460 ps at SS on the R37
-build (``make clock-levels``, mean 428 ps). Registers that only talk to
-each other gain nothing from a shorter spread, since the scan links,
-which are all of the top's register-to-register buffers but 41, are
-cured by their order (Section 2).
+The top's own registers spread over 83 ps at SS on the final layouts of
+release 1.1 (477.6 to 560.3 ps after the ``clk`` port, mean 502.4 ps,
+``make clock-levels``, R41); R16's 227 ps had not been recorded since.
+``make clock-breakdown`` puts most of the spread in the tree between the
+top's clock multiplexer and its gates (155 to 257 ps over five levels),
+whose longest branches run to the south end of the spine, and the rest in
+the gates (23 to 55 ps) and leaves (28 to 62 ps). Registers that only
+talk to each other take few hold buffers (the other-register class), and
+their scan links are cured by the chain order (Section 2), so the tree was
+not changed for them.
 
 2 Repair at the causes (R37)
 ============================
