@@ -19,11 +19,14 @@ north edge and the results leave on the south edge. The ring ports,
 ``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
 M4, M5 and M7, and the power pins on M9.
 
-Both levels are signed off by the sign-off command, the partition in run
-R24 and the top, in both modes, in run R27, and both pass its release
-bars (runs R30 and R32). Figures are marked with the run that gave them,
-and Section 8 lists those that are estimates. The clock insertion at the
-stream port registers misses the specification's limit (Section 3.2).
+Release 1.1 is built from the final databases of commit 7ed6d10. Both
+levels are signed off on them by the sign-off command, the partition in
+run R39 and the top, in both modes, in run R40, and both pass the release
+bars on this build (runs R42). Figures are marked with the run that gave
+them, and Section 8 lists those that are estimates. Figures of analyses
+that were not repeated on release 1.1 are marked as release 1.0's
+(Section 6). The clock insertion at the stream port registers misses the
+specification's limit (Section 3.2).
 
 2 Hand-off views
 ================
@@ -96,10 +99,11 @@ have no arc in the top's shift view, because they stand still in shift.
 The partition's shift view refers every port to its ``clk`` pin, which
 carries the group's scan clock in shift.
 
-The shift views were added after release 1.0 (Section 9) and are written
-from the same final databases. When ``make handoff`` added them, it wrote
-the top's function views, LEF and SDC files again, and every file of the
-release came out byte for byte the same.
+The shift views were added after release 1.0 (Section 9). When ``make
+handoff`` first wrote them on release 1.0's databases, it wrote the top's
+function views, LEF and SDC files again, and every file of that release
+came out byte for byte the same. In release 1.1 the views of both modes
+are written together from the final databases of commit 7ed6d10.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 are the same extraction of its final layout, named by corner. A partition
@@ -116,13 +120,13 @@ is named without its library, so a file reads at any corner. The top's
 sessions hold the partitions as their views of the same mode.
 
 The checks that ``make handoff`` runs are listed below, with their results
-on the final databases (the partition of R24 and the top of R27, commit
-574e000).
+on the final databases of commit 7ed6d10 (run R41), which are the ones
+that R39 and R40 signed off.
 
 =======================  ==============================================  ===================================
 Check                    Condition                                       Result
 =======================  ==============================================  ===================================
-GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 385,853 shapes and 504,477
+GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 378,078 shapes and 491,376
                          and that cell equals the partition's own GDS    references in each
                          element for element
 Placed structures        every placed structure is defined and holds     pass, with the SRAM as noted below
@@ -165,25 +169,25 @@ The port budgets count from the mean clock arrival at the top's port
 registers, so the chip's tree must deliver ``clk`` to the engine's ``clk``
 pin early by that insertion delay relative to the registers at the other
 end of each stream. The insertion delays at SS in function mode are given
-below (run R23, late arrival after the ``clk`` port).
+below (run R41, late arrival after the ``clk`` port).
 
 =========================  =====  ========  =========  ========
 Registers                  Count  Min (ps)  Mean (ps)  Max (ps)
 =========================  =====  ========  =========  ========
-stream port registers      1440   449.3     482.7      520.9
-every top register         5974   443.5     470.3      522.5
-``u_head0`` registers      6312   414.0     420.2      428.3
-``u_head1`` registers      6312   416.3     422.6      430.6
-``u_head2`` registers      6312   452.8     459.0      467.0
-``u_head3`` registers      6312   450.8     457.1      465.1
+stream port registers      1439   489.4     510.3      547.1
+every top register         5973   477.6     502.4      560.3
+``u_head0`` registers      6312   457.4     464.8      480.0
+``u_head1`` registers      6312   424.9     432.2      447.5
+``u_head2`` registers      6312   480.0     487.4      502.6
+``u_head3`` registers      6312   479.6     487.0      502.2
 =========================  =====  ========  =========  ========
 
-The chip's tree must therefore match an insertion of 483 ps at SS at the
+The chip's tree must therefore match an insertion of 510 ps at SS at the
 engine's stream port registers. The specification's limit of 250 ps there
 is missed, because the top's tree balances the port registers to the
 partitions. The written function-mode SDC names as the reference of the
 budgets the top register nearest the mean arrival of all the top's
-registers, which lies about 12 ps before the port registers' mean.
+registers, which lies about 8 ps before the port registers' mean.
 
 3.3 Port budgets
 ----------------
@@ -255,22 +259,23 @@ pattern        checkerboard, VDD where column plus row is even
 bumps          18 VDD and 17 VSS, 16 um pads
 =============  ============================================================
 
-The power figures are given below (run R23, typical corner, at 0.70 V).
+The power figures are given below (run R41, typical corner, at 0.70 V).
 The static drop is the sum of both levels at 1.25 times the peak power,
 against 3% per rail.
 
 ==========================  ===========  ===========
 Figure                      Function     Shift
 ==========================  ===========  ===========
-peak power                  231.7 mW     24.2 mW
-static drop, VDD            2.10%        0.52%
-static drop, VSS            2.44%        0.42%
+peak power                  229.5 mW     23.6 mW
+static drop, VDD            1.80%        0.66%
+static drop, VSS            1.90%        0.36%
 ==========================  ===========  ===========
 
 These figures assume 7 mW for each SRAM while it is read or written and
 0.3 mW while it is idle, as the specification states, with every SRAM
-idle in shift. A drop map of each level and mode is given in the IR
-record (Idle power and static IR drop, R23, Drop maps).
+idle in shift. A drop map of each level and mode, drawn from the analyses
+of R41, is given in the IR record (Idle power and static IR drop, Drop
+maps).
 
 6 Timing of the partition abstract
 ==================================
@@ -286,30 +291,33 @@ It writes ``build/flat/abstract_compare.rpt``. It fails on a pin that the
 abstract reads as met while the flat partition misses it, on a pin that
 the flat partition times and the abstract does not, on a group without
 pins or timed on neither side, and on a figure file that is missing or
-cannot be read. The largest differences on the final databases (run R31)
-are given below, as the abstract's slack less the flat one. The shift
-views leave every figure of the table as it was.
+cannot be read. The largest differences on the final databases (run R41)
+are given below, as the abstract's slack less the flat one. In every
+group the largest difference falls on the same pin and check in both
+modes, within 0.002 ps.
 
 ======  =========================================  ===============  ====================
 Group   Pins                                       Largest (ps)     Where
 ======  =========================================  ===============  ====================
-load    ``load_*``                                 -2.0             setup, func SS
-bias    ``bias_*``                                 -2.4             setup, func SS
-result  ``res_*``                                  -7.1             setup, shift FF
-status  ``rst_n``, ``head_busy``                   -1.6             setup, func FF
-scan    ``scan_*``                                 -1.4             setup, shift SS
+load    ``load_*``                                 -2.0             setup, both modes FF
+bias    ``bias_*``                                 -3.9             setup, both modes SS
+result  ``res_*``                                  -5.1             setup, both modes SS
+status  ``rst_n``, ``head_busy``                   -3.3             setup, both modes SS
+scan    ``scan_*``                                 +2.5             setup, both modes FF
 ======  =========================================  ===============  ====================
 
-The abstract is within 7.1 ps of the flat partition on every group.
+The abstract is within 5.1 ps of the flat partition on every group. The
+largest difference is the setup slack of ``res_ready`` on ``u_head2``.
 
 A session that reads the committed SDC instead of the plain one places
 the reference of the port budgets afresh, nearest the mean over the
 registers that it loads. With the partitions as netlists that mean
-includes their registers and lies 25 ps earlier at SS than the top's own
-(Section 3.2), so every budget of the engine moves. Read so, the flat
-engine misses hold at FF on six ``s_bias_tdata`` inputs by 2.6 ps (run
-R23), while with the plain SDC flat timing passes in both modes at SS and
-FF (run R31). A chip-level session should read the plain SDC.
+includes their registers and lies 28 ps earlier at SS than the top's own
+(Section 3.2, run R41), so every budget of the engine moves. Read so on
+release 1.0's databases, the flat engine missed hold at FF on six
+``s_bias_tdata`` inputs by 2.6 ps (run R23), and that case was not run
+on release 1.1. With the plain SDC flat timing passes in both modes at
+SS and FF (run R41). A chip-level session should read the plain SDC.
 
 The function view has no arc on ``scan_en``, which is held at 0 in
 function mode. The partition's retiming register takes ``scan_en`` AND
@@ -317,20 +325,22 @@ function mode. The partition's retiming register takes ``scan_en`` AND
 enable is constant in the flat engine too. Until the shift views were
 added, the comparison read the function view in shift as well, and left
 ``scan_en`` untimed on all four partitions where the flat engine timed it
-with 978.4 ps of setup slack or more (R31). With the shift views the
-abstract times ``scan_en`` within 0.03 ps of the flat engine at SS and
-FF, and every other pin gives the same slack as with the function view.
+with 978.4 ps of setup slack or more (R31, release 1.0). With the shift
+views the abstract times ``scan_en`` within 0.01 ps of the flat engine at
+SS and FF (run R41). On release 1.0's databases every other pin gave the
+same slack with the shift view as with the function view, which was not
+compared again on release 1.1.
 
 The abstract's slack on ``scan_en`` of each partition in shift is given
-below, in ps.
+below, in ps (run R41).
 
 =========  ============  ============  ============  ============
 Instance   Setup SS      Hold SS       Setup FF      Hold FF
 =========  ============  ============  ============  ============
-u_head0    978.4         8,645.9       1,439.8       8,358.2
-u_head1    3,395.2       6,305.4       3,657.1       6,164.8
-u_head2    4,561.6       4,954.5       5,219.0       4,532.8
-u_head3    7,183.5       2,493.9       7,503.0       2,289.0
+u_head0    1,412.4       8,299.8       1,678.7       8,154.2
+u_head1    3,238.0       6,426.2       3,569.3       6,232.9
+u_head2    5,011.5       4,612.1       5,466.7       4,332.2
+u_head3    7,200.7       2,467.2       7,548.0       2,254.1
 =========  ============  ============  ============  ============
 
 7 Checks of the views
@@ -362,16 +372,23 @@ Figure                                  Basis
 every slack and timing view             the SRAM has a typical Liberty view only, derated by
                                         10% at every corner
 power and static drop (Section 5)       the specification's SRAM power, not a measured one
-clock insertion (Section 3.2)           run R23, the SRAM's typical view
-abstract differences (Section 6)        run R31, the SRAM's typical view
+clock insertion (Section 3.2)           run R41, the SRAM's typical view
+abstract differences (Section 6)        run R41, the SRAM's typical view
 ======================================  =======================================================
 
-9 Release 1.0
-=============
+9 Releases
+==========
 
-Release 1.0 is commit d2f90fc of the engine's repository, tagged
-``v1.0``. The views of Section 2 are built from that commit by ``make
-signoff`` and ``make handoff`` in a clean checkout, which ran in run R35
-and gave the figures of this document. Both levels give SIGNOFF PASS, and the
-clock insertion at the stream port registers (Section 3.2) is the one
-item that misses the specification.
+Release 1.1 is the commit of the engine's repository titled "Release 1.1".
+Its views are built by ``make signoff`` and ``make handoff`` from that
+commit, and the figures of this document come from its layouts (runs R39
+to R41). Both levels give SIGNOFF PASS, also under the release bars (runs
+R42), and the clock insertion at the stream port registers (Section 3.2)
+is the one item that misses the specification. Against release 1.0 the
+views differ in every figure that the layouts set, the hand-off adds the
+shift-mode Liberty of both levels, and the ports, pins, outlines, budgets
+and supplies are unchanged.
+
+Release 1.0 is commit d2f90fc. Its views are built from that commit in a
+clean checkout, which ran in run R35. The repository holds no tags, so
+releases are named by their commits.

@@ -29,32 +29,32 @@ R36 ran ``make hold-classes`` on the final databases of release 1.0
 (commit 729f414 builds, the same as d2f90fc). The classes are listed below
 for each level.
 
-=========================  ========  ====  =====  ==========  ==========
-Partition class            Buffers   Ends  Shift  Mean skew   Max skew
-=========================  ========  ====  =====  ==========  ==========
-scan links                 2,242     2,182 0      13.2 ps     22.2 ps
-top to partition, load     451       279   0      port        port
-top to partition, bias     129       128   0      port        port
-SRAM inputs                268       181   0      15.5 ps     20.9 ps
-other registers            38        38    0      18.3 ps     19.2 ps
-top to partition, scan     5         3     0      port        port
-=========================  ========  ====  =====  ==========  ==========
+======================  =======  =======  =======  =========  ========
+Partition class         Buffers  Ends     Shift    Mean skew  Max skew
+======================  =======  =======  =======  =========  ========
+scan links              2,242    2,182    0        13.2 ps    22.2 ps
+top to partition, load  451      279      0        port       port
+top to partition, bias  129      128      0        port       port
+SRAM inputs             268      181      0        15.5 ps    20.9 ps
+other registers         38       38       0        18.3 ps    19.2 ps
+top to partition, scan  5        3        0        port       port
+======================  =======  =======  =======  =========  ========
 
-=========================  ========  ====  =====  ==========  ==========
-Top class                  Buffers   Ends  Shift  Mean skew   Max skew
-=========================  ========  ====  =====  ==========  ==========
-chip inputs, load          2,597     752   2,597  port        port
-scan links                 2,523     1,578 1,161  35.3 ps     80.9 ps
-ring and reset             977       81    928    199.6 ps    221.0 ps
-chip inputs, bias          432       148   432    port        port
-SRAM inputs                296       91    0      partition   partition
-top to partition, scan     154       16    154    port        port
-other registers            41        32    14     33.7 ps     57.9 ps
-partition to top, result   38        38    0      partition   partition
-chip inputs, result        16        6     16     port        port
-partition to top, bias     5         2     0      partition   partition
-partition to top, load     4         2     0      partition   partition
-=========================  ========  ====  =====  ==========  ==========
+========================  =======  =====  =======  =========  =========
+Top class                 Buffers  Ends   Shift    Mean skew  Max skew
+========================  =======  =====  =======  =========  =========
+chip inputs, load         2,597    752    2,597    port       port
+scan links                2,523    1,578  1,161    35.3 ps    80.9 ps
+ring and reset            977      81     928      199.6 ps   221.0 ps
+chip inputs, bias         432      148    432      port       port
+SRAM inputs               296      91     0        partition  partition
+top to partition, scan    154      16     154      port       port
+other registers           41       32     14       33.7 ps    57.9 ps
+partition to top, result  38       38     0        partition  partition
+chip inputs, result       16       6      16       port       port
+partition to top, bias    5        2      0        partition  partition
+partition to top, load    4        2      0        partition  partition
+========================  =======  =====  =======  =========  =========
 
 Typical lines of the reports::
 

@@ -92,7 +92,15 @@ floorplan and chains                     pass, utilization 53.9%, balance 3.55%
 3 Release bars (R42)
 ====================
 
-RELEASE_RUNS
+``signoff run signoff/tae_head.toml -j 8 --release`` took 15 minutes 56
+seconds and ``signoff run signoff/tae_top.toml -j 8 --release`` 19 minutes
+57 seconds on the same layouts, the top with the partition's release run
+as its level below. Both records matched ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 4 Not checked
 =============
