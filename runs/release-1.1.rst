@@ -89,6 +89,18 @@ reset X check                            pass at both levels
 floorplan and chains                     pass, utilization 53.9%, balance 3.55%
 =======================================  =============================================
 
+The sign-off command times every mode at SS and FF only. The flat engine
+was also timed at the typical corner, with the same scripts and the kit's
+TT libraries given on the command line (``make build/flat/func_typ.rpt
+build/flat/shift_typ.rpt FLAT_LIBS_typ="..."``, the SS list with ``_SS_``
+read as ``_TT_``). That corner is not part of ``make flat-timing``.
+
+::
+
+    Mode   Corner  Setup WNS    Setup TNS   Hold WNS     Hold TNS  Boundary setup   Boundary hold  Verdict
+    func   typ         151.5          0.0       18.7          0.0           260.4            58.4  PASS
+    shift  typ        1393.6          0.0       18.6          0.0          1393.6            71.6  PASS
+
 3 Release bars (R42)
 ====================
 
