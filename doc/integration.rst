@@ -379,15 +379,15 @@ abstract differences (Section 6)        run R41, the SRAM's typical view
 9 Releases
 ==========
 
-Release 1.1 is the commit of the engine's repository titled "Release 1.1".
-Its views are built by ``make signoff`` and ``make handoff`` from that
-commit, and the figures of this document come from its layouts (runs R39
-to R41). Both levels give SIGNOFF PASS, also under the release bars (runs
-R42), and the clock insertion at the stream port registers (Section 3.2)
-is the one item that misses the specification. Against release 1.0 the
-views differ in every figure that the layouts set, the hand-off adds the
-shift-mode Liberty of both levels, and the ports, pins, outlines, budgets
-and supplies are unchanged.
+Release 1.1 is commit 50e6e70 of the engine's repository. Its views are
+built by ``make signoff`` and ``make handoff`` from that commit in a clean
+checkout, which ran in run R43 and rebuilt the layouts whose figures this
+document gives (runs R39 to R41). Both levels give SIGNOFF PASS, also
+under the release bars (runs R42), and the clock insertion at the stream
+port registers (Section 3.2) is the one item that misses the
+specification. Against release 1.0 the views differ in every figure that
+the layouts set, the hand-off adds the shift-mode Liberty of both levels,
+and the ports, pins, outlines, budgets and supplies are unchanged.
 
 Release 1.0 is commit d2f90fc. Its views are built from that commit in a
 clean checkout, which ran in run R35. The repository holds no tags, so

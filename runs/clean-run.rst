@@ -143,3 +143,41 @@ times peak, scan shift through all 20 chains and the reset X check on
 the release's final netlists. The clock level check fails on the pending
 item ``port_clock_insertion`` alone (449.3 to 520.9 ps), and the make run
 ends with that failure (exit 2).
+
+==========================================
+R43: release 1.1 from a clean checkout
+==========================================
+
+A fresh clone of commit 50e6e70, release 1.1, ran ``make -j3 -k signoff
+handoff SIGNOFF_JOBS=8`` with an empty build folder and an empty
+environment beside ``PATH`` and ``HOME``, in 38 minutes and 20 seconds.
+Both synthesized netlists and the final netlists and DEFs of both levels
+are the same as those of the working build behind R39 to R42 (compared
+without their tool stamp lines), the top's GDS has the same content
+(KLayout's layout comparison, the files differing only in their time
+stamps), every other hand-off view has the same checksum, and the drop
+maps that it drew are the committed files.
+
+::
+
+    --- scan-shift: passed in 322 s
+    --- reset-xcheck: passed in 1 s
+    --- flat-timing: passed in 7 s
+    --- clock-levels: FAILED in 5 s, last lines of build/ci/clock-levels.log:
+    --- vt-share: passed in 1 s
+    --- hold-classes: passed in 6 s
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --- idle-power: passed in 1560 s
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    --- ir-drop: passed in 164 s
+    --- drop-maps: passed in 6 s
+    --- floorplan: passed in 3 s
+
+Every figure is that of R39 to R41 and agrees with the README: flat
+timing setup +16.1 ps and hold +8.7 ps in function mode, 878 and 2,469
+hold buffers, idle power 5.285 mW (8.6% of 61.466 mW), IR 1.80% VDD and
+1.90% VSS in function and 0.66% and 0.36% in shift at 1.25 times peak,
+and scan shift through all 20 chains. The clock level check fails on the
+pending item ``port_clock_insertion`` alone (489.4 to 547.1 ps), and the
+make run ends with that failure (exit 2).
+

@@ -58,4 +58,5 @@ R39  7ed6d10  tae_head  sign-off, whole run, recorded   +25.5     0         +12.
 R40  7ed6d10  tae_top   sign-off, whole run, recorded   +16.2     0         +8.9         \-        0    3,695       release-1.1.rst
 R41  7ed6d10  engine    own checks, release 1.1         +16.1     0         +8.7         \-        \-   \-          release-1.1.rst
 R42  7ed6d10  engine    sign-off, release bars          +16.2     0         +8.9         \-        0    \-          release-1.1.rst
+R43  50e6e70  engine    release 1.1, clean checkout     +16.2     0         +8.9         \-        0    \-          clean-run.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
