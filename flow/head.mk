@@ -4,6 +4,7 @@
 # ============================================================================
 
 include flow/common/kit.mk
+include flow/common/stamps.mk
 
 HEAD_BUILD     := build/tae_head
 HEAD_SOURCES   ?= $(sort $(wildcard rtl/head/*.sv)) \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 include flow/common/kit.mk
+include flow/common/stamps.mk
 
 TOP_BUILD     := build/tae_top
 TOP_SOURCES   ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) \

@@ -85,11 +85,13 @@ $(POWER_BUILD)/tae_top.v: $(LAYOUT_STAMP) flow/common/write_netlist.tcl
 
 POWER_NETLISTS := $(POWER_BUILD)/tae_top.v $(HEAD_FINAL)/tae_head.v $(POWER_BUILD)/cells.v
 
+# The lists name files from the checkout's root, where the simulator runs,
+# so that a copied build reads its own netlists.
 $(POWER_BUILD)/workload.f: $(LAYOUT_STAMP) $(POWER_BUILD)/tae_top.v $(POWER_BUILD)/cells.v $(POWER_BENCH)
-	printf '%s\n' $(abspath $(POWER_BENCH) $(POWER_NETLISTS)) > $@
+	printf '%s\n' $(POWER_BENCH) $(POWER_NETLISTS) > $@
 
 $(POWER_BUILD)/shift.f: $(LAYOUT_STAMP) $(POWER_BUILD)/tae_top.v $(POWER_BUILD)/cells.v tests/cases/power_shift_tb.sv
-	printf '%s\n' $(abspath tb/fakeram_256x128.v tests/cases/power_shift_tb.sv $(POWER_NETLISTS)) > $@
+	printf '%s\n' tb/fakeram_256x128.v tests/cases/power_shift_tb.sv $(POWER_NETLISTS) > $@
 
 # $(call check_run,LOG,STATUS,END) fails on a testbench error, or on a run
 # that did not end by END (finish or timeout).

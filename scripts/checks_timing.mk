@@ -44,7 +44,11 @@ $(FLAT_BUILD)/parasitics/tae_top.spef: $(FLAT_TOP_DEF) $(HEAD_LEF) scripts/flat_
 # Flat sessions, one for each mode and corner
 # ----------------------------------------------------------------------------
 
+# SS, TT and FF of the kit. Every corner reads the SRAM's one view, and
+# the same parasitics, because the kit has one set of extraction rules.
+FLAT_CORNERS   := slow typ fast
 FLAT_LIBS_slow := $(SS_LIBS)
+FLAT_LIBS_typ  := $(subst _SS_,_TT_,$(SS_LIBS))
 FLAT_LIBS_fast := $(subst _SS_,_FF_,$(SS_LIBS))
 
 # The flat engine reads the top's constraints as handed off, in plain SDC
@@ -67,7 +71,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLA
                FLAT_HEAD_NETLIST=$(FLAT_HEAD_NETLIST) FLAT_HEAD_SPEF=$(FLAT_HEAD_SPEF) \
                FLAT_TIMER_TCL="$(FLAT_TIMER_TCL)" $(4) $(FLAT_TIMER) $(3)
 
-FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUILD)/$(mode)_$(corner).rpt))
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).rpt))
 
 $(FLAT_BUILD)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
 	@mkdir -p $(FLAT_BUILD)

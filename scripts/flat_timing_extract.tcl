@@ -19,8 +19,8 @@ foreach lef $::env(EXTRACT_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
-# The kit has one set of rules, so the slow and the fast corner read the
-# same file.
+# The kit has one set of rules, so the slow, typical and fast corners
+# read the same file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(EXTRACT_SPEF)

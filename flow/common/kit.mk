@@ -1,6 +1,6 @@
 # ============================================================================
 # kit.mk
-# ASAP7 libraries and make functions of both levels
+# ASAP7 libraries and cell lists of both levels
 # ============================================================================
 
 ifndef KIT_MK
@@ -35,28 +35,5 @@ SS_LIBS  := $(foreach vt,$(SYNTH_VTS),$(call asap7_ss_libs,$(vt))) $(SRAM_LIB)
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
                    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 SYNTH_DONT_USE  := $(LAYOUT_DONT_USE) SDF*
-
-# ----------------------------------------------------------------------------
-# Content stamps
-# ----------------------------------------------------------------------------
-
-# $(call content_stamp,STAMP,FILES,TEXT) rewrites STAMP only when the
-# files' contents or the text change, so that a stage that depends on it
-# is redone on a change of content and not of dates.
-define content_stamp
-	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) inputs changed"; fi
-endef
-
-# $(call replace_if_changed,NEW,FILE) moves NEW over FILE only if they
-# differ, and else only renews the date of FILE, so that its own rule is
-# done. Later stages go by the content stamp of FILE.
-define replace_if_changed
-	@if cmp -s $(1) $(2); then rm $(1); touch $(2); else mv $(1) $(2); fi
-endef
-
-.PHONY: FORCE
-FORCE:
 
 endif
