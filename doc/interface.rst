@@ -236,20 +236,26 @@ Address  Name             Mode  Reset     Function
 0x01     ``CONTROL``      RW    0x0001    [0] gate enable
 0x02     ``SCORE_SCALE``  RW    0x1000    score scale ``S``
 0x03     ``BIAS_SCALE``   RW    0x0040    [7:0] bias scale ``B``
-0x04     ``STATUS``       RO    0x0000    [0] busy, [1] load framing error, [2] bias framing error
+0x04     ``STATUS``       RW1C  0x0000    [0] busy, [1] load framing error, [2] bias framing error
 0x05     ``ROWS``         RO    0x0000    rows completed, modulo 2^16
 =======  ===============  ====  ========  ===============================================
 
 ``busy`` is 1 while any head has a row in progress or a result to send. The
-framing error bits stay set until a core reset. ``ROWS`` counts rows whose
-last result beat has left the result stream. ``STATUS`` and ``ROWS`` are
-taken from the core clock domain and may lag it by a few ring cycles.
+framing error bits stay set until a core reset or until they are cleared
+by a write to ``STATUS`` (Section 5.4). Writing ``STATUS`` changes no other
+bit, and ``busy`` is read-only. ``ROWS`` counts rows whose last result beat
+has left the result stream. ``STATUS`` and ``ROWS`` are taken from the core
+clock domain. A change in the core reaches a read whose data word arrives
+at the node on the third ``ring_clk`` edge after the change, or on the
+fourth when the change falls within a synchronizer's setup window of a
+``ring_clk`` edge.
 
 5.3 Settings and rows
 ---------------------
 
 The core domain holds a copy of ``CONTROL``, ``SCORE_SCALE`` and
-``BIAS_SCALE``, renewed after each ring write and after each core reset.
+``BIAS_SCALE``, renewed after each write to one of these registers, after
+each write to ``STATUS`` with bit 1 or 2 at 1, and after each core reset.
 The load ingress writes that copy into every header that it forwards to the
 partitions. A row therefore uses the settings that the core domain held
 when its header beat passed the load ingress. A write whose data word
@@ -257,6 +263,84 @@ reaches the node at least 100 ns before a row's header transfers on
 ``s_load`` applies to that row. A write whose data word arrives after the
 header has transferred applies only to later rows. Between the two either
 can happen. No setting changes inside a row.
+
+5.4 Clearing the framing errors
+-------------------------------
+
+From ECO 1 on, a write to ``STATUS`` clears each framing error bit whose
+data bit is 1 (bit 1 the load framing error, bit 2 the bias framing error).
+A data bit at 0 leaves its error bit as it is, and bits 0 and 3 to 15 of
+the data word are ignored. A write with bits 1 and 2 both at 0 has no
+effect at all and starts no handshake.
+
+The clear crosses to the core domain with the settings (Section 5.3). The
+write leaves the clear pending in the ring domain and starts a settings
+handshake. The clear is loaded into the ring domain's settings copy,
+together with the current ``CONTROL``, ``SCORE_SCALE`` and ``BIAS_SCALE``,
+on the next ``ring_clk`` edge on which a copy is loaded after the write's
+own edge, and it is applied by the core on the single ``clk`` edge on
+which the core captures that copy. A clear is applied exactly once,
+unless a reset drops it (see the table below). A later settings write, a
+later handshake and the fetch after a core reset load no clear that was
+already loaded, so they never clear an error detected after the clear was
+applied. The handshake also renews the core's copy of the settings with
+the ring domain's values, which after a ring reset are the reset values.
+
+The figures below hold at the nominal clocks, with ``E0`` the ``ring_clk``
+edge on which the write's data word arrives and ``En`` the n-th edge
+after it. A ``clk`` edge then never falls within a synchronizer's setup
+window of a ``ring_clk`` edge, so only the two crossings into the core
+domain can each take one ``clk`` cycle more.
+
+==================================  ======================================================
+Settings handshake at ``E0``        Clear applied in the core, and ``STATUS`` read back
+==================================  ======================================================
+none in progress                    the copy is loaded on ``E3``, and the clear is applied
+                                    on the third or fourth ``clk`` edge after ``E3``. A read
+                                    whose data word arrives on ``E5`` or earlier returns the
+                                    bit without the clear, and one on ``E6`` or later
+                                    returns it cleared
+requested, copy not yet loaded      the clear joins that copy. A read on ``E3`` or earlier
+                                    returns the bit without the clear
+copy loaded on ``E0`` or earlier    the clear waits for the next handshake, which the write
+                                    starts. A read on ``E9`` or later returns it cleared
+==================================  ======================================================
+
+A read on ``E9`` or later therefore always returns the bit cleared. A bit
+read back as cleared is 0 unless an error has been detected since the
+clear was applied.
+
+The cases in which a clear meets another event are listed below.
+
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+A framing error is detected on the ``clk`` edge on   The error bit is 1 after that edge (the new error wins),
+which the core applies the clear                     and a later write must clear it
+A framing error is detected on a ``clk`` edge        The clear applies to the bit as it is on the edge of the
+between the write and the edge of the clear          clear, so that error is cleared too. The window lasts
+                                                     from the write to the edge of the clear (about 32 ns with
+                                                     no handshake in progress)
+The bit is 0 when the clear is applied               Nothing changes, and an error detected on any later edge
+                                                     sets the bit as usual
+A write to ``STATUS`` is followed by a write to      Both are taken. The clear is applied once, with the first
+``CONTROL``, ``SCORE_SCALE`` or ``BIAS_SCALE``       copy loaded after the ``STATUS`` write's edge, and the
+before the clear has been applied                    settings apply as stated in Section 5.3
+Two writes to ``STATUS`` before the first clear has  Clears loaded in the same copy merge and are applied once.
+been loaded                                          A clear written after the load goes with the next copy
+A write to ``STATUS`` on the ``ring_clk`` edge on    The clear waits for the next handshake, which the write
+which the ring domain loads a settings copy          starts
+``rst_n`` falls after the write and before the       The core reset clears both bits. The clear is either
+clear has been applied                               dropped or applied on the capture of the fetch after the
+                                                     reset, on bits that are 0, since no beat can transfer
+                                                     before that capture
+``ring_rst_n`` falls after the write                 The ring reset acts on the first ``ring_clk`` edge after
+                                                     ``ring_rst_n`` falls. A clear loaded on an earlier edge
+                                                     is applied, since the core captures the copy within four
+                                                     ``clk`` cycles of the load. A clear not yet loaded,
+                                                     or one whose load falls on that edge, is dropped, and the
+                                                     bit stays as it is
+===================================================  ===========================================================
 
 6 Resets
 ========
@@ -280,7 +364,9 @@ edge after the second ``ring_clk`` edge that follows that one, so a beat on
 offer transfers on the fifth. At the nominal clocks this is the 27th to
 37th ``clk`` edge after ``rst_n`` rises. A ``ring_clk`` edge that falls
 within the synchronizer's setup window of the request can take it one
-``ring_clk`` cycle later. Both streams must restart with a row header. A
+``ring_clk`` cycle later. If the reset cut a settings handshake short, the
+fetch request waits until the ring domain's acknowledge of that handshake
+has fallen. Both streams must restart with a row header. A
 beat offered in the first cycle after ``rst_n`` rises is held by the source
 and transfers when ``tready`` rises.
 
@@ -288,8 +374,12 @@ and transfers when ``tready`` rises.
 --------------------
 
 While ``ring_rst_n`` is 0, ``ring_out`` carries idle words and the
-ring-domain registers return to their reset values. The core domain keeps
-the settings that it holds until the next ring write. After ``ring_rst_n``
+ring-domain registers return to their reset values on the first
+``ring_clk`` edge after ``ring_rst_n`` falls. The core domain keeps the
+settings that it holds until the next settings handshake, which a write to
+``CONTROL``, ``SCORE_SCALE`` or ``BIAS_SCALE``, a clear written to
+``STATUS`` or a core reset starts. A handshake in progress when the ring
+reset acts completes with the reset values. After ``ring_rst_n``
 rises, words on the first two rising edges of ``ring_clk`` are dropped, a
 word on the third may be dropped, and every word from the fourth edge on is
 processed. The ring master therefore sends only idle words in the first

@@ -439,6 +439,55 @@ beat arriving, only the bias FIFO entry at the write pointer of these
 gates opens, on every cycle that bias ready is high. Results held back by
 ``m_res_tready`` keep the merge's gate open until they leave.
 
+3.5 Settings and status crossing
+--------------------------------
+
+The register node crosses between ``ring_clk`` and ``clk`` by the signals
+listed below. Every synchronizer has two stages.
+
+==================  =========================  =====================================================
+Signal              Direction                  Scheme
+==================  =========================  =====================================================
+``changed``         ring to core               level, set by a settings write or a clear, cleared by
+                                               the shadow load
+``request_core``    core to ring               level, held until the acknowledge is seen
+``acknowledge``     ring to core               level, follows the synchronized request
+``shadow``,         ring to core               held data, loaded when the request is seen and held
+``clear_shadow``                               until the request falls, captured on the acknowledge
+``status_core``,    core to ring               levels, and the row count in Gray code
+``rows_gray_core``
+==================  =========================  =====================================================
+
+A handshake runs as follows. The core raises ``request_core`` when a fetch
+is needed (after a core reset) or ``changed`` is seen, and the previous
+acknowledge has fallen. The ring domain loads the shadow and raises
+``acknowledge`` on the edge after it sees the request. The core captures
+the shadow on the edge on which it sees the acknowledge and drops the
+request on the same edge. The ring domain drops ``acknowledge`` on the
+edge after it sees the request fall, and the core may request again once
+it sees the acknowledge low. At the nominal clocks, with the write on ring
+edge ``E0``, the load falls on ``E3``, the capture on the third or fourth
+``clk`` edge after ``E3``, the acknowledge falls on ``E6``, and a new
+request is loaded on ``E9`` at the earliest.
+
+From ECO 1 on, a write to ``STATUS`` with bit 1 or 2 set clears the framing
+errors (interface specification, Section 5.4). The clear adds no crossing
+of its own: ``clear_shadow`` is two more bits of the held data. The write
+sets ``clear_pending`` in the ring domain and sets ``changed``. The shadow
+load copies ``clear_pending`` into ``clear_shadow`` and empties it on the
+same edge, so that each clear enters exactly one copy. A write on the edge
+of a load sets ``clear_pending`` and ``changed`` again, so its clear waits
+for the next request, which ``changed`` starts. The core forms the clear
+as the capture condition and'ed with ``clear_shadow``, so it lasts one
+``clk`` cycle, and each ingress computes its error bit as the old bit
+without the clear, or'ed with the error found on that edge.
+``clear_pending`` takes the ring reset, and ``shadow`` and
+``clear_shadow`` take no reset.
+
+The change adds four flip-flops (``clear_pending`` and ``clear_shadow``,
+two bits each) in the ring domain and no port. They are scan flip-flops
+on two of the top group's chains, as the other ring registers are.
+
 4 Floorplan
 ===========
 
