@@ -1,0 +1,134 @@
+# ============================================================================
+# eco1.mk
+# ECO 1 on release 1.1's routed top
+# ============================================================================
+
+ECO1_BUILD   := build/eco1
+ECO1_SRC     := $(ECO1_BUILD)/src
+ECO1_STAMPS  := $(ECO1_BUILD)/stamps
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_START   := $(ECO1_BUILD)/start/tae_top.odb
+ECO1_START_DEF := $(ECO1_BUILD)/start/tae_top.def
+ECO1_NETLIST := $(ECO1_BUILD)/synth/tae_top.v
+ECO1_WORK    := $(abspath $(ECO1_BUILD)/orfs)
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/tae_top/base
+ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/tae_top/base
+ECO1_FINAL   := $(ECO1_BUILD)/final
+
+ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(TOP_SOURCES))
+ECO1_ORIGINAL := $(TOP_SOURCES) $(sort $(wildcard tb/*)) model/tae_model.py design.json \
+                 tests/cases/model_vectors.hex
+
+ECO1_HOLD_CELL := HB4xp67_ASAP7_75t_R
+
+# The final stage reads the top's own configuration, in a work folder of
+# its own.
+ECO1_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(ECO1_WORK) \
+                 OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+                 DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+                 TOP_NETLIST=$(abspath $(ECO1_NETLIST)) HEAD_LEF=$(abspath $(HEAD_LEF)) \
+                 HEAD_LIB_SLOW=$(abspath $(HEAD_LIB_SLOW)) HEAD_LIB_FAST=$(abspath $(HEAD_LIB_FAST)) \
+                 HEAD_GDS=$(abspath $(HEAD_GDS))
+
+.PHONY: eco1-design eco1-src eco1-synth eco1-start eco1-route eco1-final
+
+eco1-src:    $(ECO1_SRC)/applied
+eco1-design: $(ECO1_BUILD)/design.json
+eco1-synth: $(ECO1_NETLIST)
+eco1-start: $(ECO1_START) $(ECO1_START_DEF)
+eco1-route: $(ECO1_RESULTS)/5_route.odb
+eco1-final: $(ECO1_START_DEF) $(ECO1_FINAL)/tae_top.def $(ECO1_FINAL)/tae_top.gds $(ECO1_FINAL)/tae_top.v \
+            $(ECO1_FINAL)/tae_top.spef
+
+# ----------------------------------------------------------------------------
+# Patched copy of the RTL, testbench and model
+# ----------------------------------------------------------------------------
+
+# A patch must apply exactly, without offset or fuzz.
+$(ECO1_STAMPS)/src: FORCE
+	$(call content_stamp,$@,$(ECO1_ORIGINAL) $(ECO1_PATCHES) eco/eco1/eco1.mk,)
+
+$(ECO1_SRC)/applied: $(ECO1_STAMPS)/src
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tests/cases
+	cp -r rtl tb model design.json $(ECO1_SRC)/
+	cp tests/cases/model_vectors.hex $(ECO1_SRC)/tests/cases/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO1_SRC)/patch.log 2>&1 \
+	    && ! grep -q -E 'offset|fuzz' $(ECO1_SRC)/patch.log \
+	    || { cat $(ECO1_SRC)/patch.log; echo "$$patch does not apply exactly"; exit 1; }; \
+	done
+	touch $@
+
+# Sign-off reads the patched copy through a design file of its own.
+$(ECO1_BUILD)/design.json: $(ECO1_SRC)/applied eco/eco1/design_file.py
+	$(PYTHON) eco/eco1/design_file.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, the netlist the ECO is judged against
+# ----------------------------------------------------------------------------
+
+$(ECO1_STAMPS)/synth: $(ECO1_SRC)/applied $(HEAD_LIB_SLOW) FORCE
+	$(call content_stamp,$@,$(ECO1_SOURCES) $(TOP_SDC) $(HEAD_LIB_SLOW) tools/synth.tcl flow/common/kit.mk,$(SYNTH_VERSION) $(SS_LIBS) $(SYNTH_DONT_USE))
+
+$(ECO1_NETLIST): $(ECO1_STAMPS)/synth
+	@mkdir -p $(ECO1_BUILD)/synth
+	rm -rf $(ECO1_BUILD)/synth/stages
+	SYNTH_TOP=tae_top \
+	SYNTH_SOURCES="$(ECO1_SOURCES)" \
+	SYNTH_BLACKBOXES=tae_head \
+	SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(SS_LIBS) $(HEAD_LIB_SLOW)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$@.new \
+	SYNTH_REPORTS=$(ECO1_BUILD)/synth \
+	SYNTH_STAGES=$(ECO1_BUILD)/synth/stages \
+	SYNTH_THREADS=$(NUM_CORES) \
+	$(SYNTHESIZE) > $(ECO1_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO1_BUILD)/synth/synth.log; exit 1; }
+	$(call replace_if_changed,$@.new,$@)
+
+# ----------------------------------------------------------------------------
+# Start database: release 1.1's final top
+# ----------------------------------------------------------------------------
+
+$(ECO1_START): $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $< $@.new
+	$(call replace_if_changed,$@.new,$@)
+
+# The frozen comparison reads the start as DEF, which any reader of the
+# layout takes.
+$(ECO1_START_DEF): $(TOP_RESULTS)/6_final.def
+	@mkdir -p $(dir $@)
+	cp $< $@.new
+	$(call replace_if_changed,$@.new,$@)
+
+# ----------------------------------------------------------------------------
+# The change, its placement and routing
+# ----------------------------------------------------------------------------
+
+$(ECO1_STAMPS)/route: $(ECO1_START) FORCE
+	$(call content_stamp,$@,$(ECO1_START) eco/eco1/eco1.tcl $(TOP_SDC) $(TOP_CONFIG) flow/common/kit.mk,$(LAYOUT_VERSION) $(ECO1_HOLD_CELL))
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/route
+	@mkdir -p $(ECO1_RESULTS)
+	$(ECO1_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco1/eco1.tcl) RUN_LOG_NAME_STEM=eco1 \
+	    ECO_START_ODB=$(abspath $(ECO1_START)) ECO_SDC=$(abspath $(TOP_SDC)) ECO_RESULT_ODB=$@.new ECO_HOLD_CELL=$(ECO1_HOLD_CELL) \
+	    > $(ECO1_BUILD)/eco1.log 2>&1 || { tail -30 $(ECO1_BUILD)/eco1.log; exit 1; }
+	@grep '^ECO 1:' $(ECO1_BUILD)/eco1.log
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Final layout, with the partitions' GDS merged in
+# ----------------------------------------------------------------------------
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb $(HEAD_GDS)
+	$(ECO1_FLOW_MAKE) do-finish do-gds
+
+$(ECO1_RESULTS)/6_final.spef: $(ECO1_RESULTS)/6_final.odb
+	@test -f $@
+
+$(ECO1_FINAL)/tae_top.%: $(ECO1_RESULTS)/6_final.odb
+	@mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.$* $@
