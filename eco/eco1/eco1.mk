@@ -19,7 +19,10 @@ ECO1_SOURCES := $(addprefix $(ECO1_SRC)/,$(TOP_SOURCES))
 ECO1_ORIGINAL := $(TOP_SOURCES) $(sort $(wildcard tb/*)) model/tae_model.py design.json \
                  tests/cases/model_vectors.hex
 
-ECO1_HOLD_CELL := HB4xp67_ASAP7_75t_R
+# Hold delay cells of the ring data bits and of the held clears into the
+# core (freed for hold repair, as in the flow)
+ECO1_DATA_DELAY     := HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+ECO1_CROSSING_DELAY := HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The final stage reads the top's own configuration, in a work folder of
 # its own.
@@ -31,7 +34,7 @@ ECO1_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  HEAD_LIB_SLOW=$(abspath $(HEAD_LIB_SLOW)) HEAD_LIB_FAST=$(abspath $(HEAD_LIB_FAST)) \
                  HEAD_GDS=$(abspath $(HEAD_GDS))
 
-.PHONY: eco1-design eco1-src eco1-synth eco1-start eco1-route eco1-final
+.PHONY: eco1-paths eco1-floorplan-check eco1-design eco1-src eco1-synth eco1-start eco1-route eco1-final
 
 eco1-src:    $(ECO1_SRC)/applied
 eco1-design: $(ECO1_BUILD)/design.json
@@ -108,12 +111,12 @@ $(ECO1_START_DEF): $(TOP_RESULTS)/6_final.def
 # ----------------------------------------------------------------------------
 
 $(ECO1_STAMPS)/route: $(ECO1_START) FORCE
-	$(call content_stamp,$@,$(ECO1_START) eco/eco1/eco1.tcl $(TOP_SDC) $(TOP_CONFIG) flow/common/kit.mk,$(LAYOUT_VERSION) $(ECO1_HOLD_CELL))
+	$(call content_stamp,$@,$(ECO1_START) eco/eco1/eco1.tcl $(TOP_SDC) $(TOP_CONFIG) flow/common/kit.mk,$(LAYOUT_VERSION) $(ECO1_DATA_DELAY) $(ECO1_CROSSING_DELAY))
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/route
 	@mkdir -p $(ECO1_RESULTS)
 	$(ECO1_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco1/eco1.tcl) RUN_LOG_NAME_STEM=eco1 \
-	    ECO_START_ODB=$(abspath $(ECO1_START)) ECO_SDC=$(abspath $(TOP_SDC)) ECO_RESULT_ODB=$@.new ECO_HOLD_CELL=$(ECO1_HOLD_CELL) \
+	    ECO_START_ODB=$(abspath $(ECO1_START)) ECO_SDC=$(abspath $(TOP_SDC)) ECO_RESULT_ODB=$@.new ECO_DATA_DELAY="$(ECO1_DATA_DELAY)" ECO_CROSSING_DELAY="$(ECO1_CROSSING_DELAY)" \
 	    > $(ECO1_BUILD)/eco1.log 2>&1 || { tail -30 $(ECO1_BUILD)/eco1.log; exit 1; }
 	@grep '^ECO 1:' $(ECO1_BUILD)/eco1.log
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
@@ -132,3 +135,44 @@ $(ECO1_RESULTS)/6_final.spef: $(ECO1_RESULTS)/6_final.odb
 $(ECO1_FINAL)/tae_top.%: $(ECO1_RESULTS)/6_final.odb
 	@mkdir -p $(ECO1_FINAL)
 	cp $(ECO1_RESULTS)/6_final.$* $@
+
+# ----------------------------------------------------------------------------
+# Slack of the new and changed paths, a session for each mode and corner
+# ----------------------------------------------------------------------------
+
+ECO1_PATHS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO1_BUILD)/paths/$(mode)_$(corner).txt))
+
+eco1-paths: $(ECO1_BUILD)/paths.txt
+
+$(ECO1_BUILD)/paths.txt: $(ECO1_PATHS)
+	cat $^ > $@
+	@cat $@
+
+$(ECO1_BUILD)/paths/%.txt: $(ECO1_RESULTS)/6_final.odb eco/eco1/eco1_paths.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	$(ECO1_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/eco1/eco1_paths.tcl) RUN_LOG_NAME_STEM=paths_$* \
+	    CORNERS=$(lastword $(subst _, ,$*)) ECO_MODE=$(firstword $(subst _, ,$*)) \
+	    ECO_SDC=$(abspath $(if $(filter shift_%,$*),$(TOP_SHIFT_SDC),$(TOP_SDC))) \
+	    ECO_FINAL_ODB=$(ECO1_RESULTS)/6_final.odb ECO_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	    ECO_REPORT=$(abspath $@) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the final layout
+# ----------------------------------------------------------------------------
+
+eco1-floorplan-check: $(ECO1_BUILD)/floorplan.txt
+
+$(ECO1_BUILD)/floorplan.txt: $(ECO1_FINAL)/tae_top.def $(FLOORPLAN_CHECKS)/tae_head.def $(HEAD_LEF) \
+                             scripts/check_floorplan.py $(TOP_CONFIG) flow/tae_head/config.mk
+	$(PYTHON) scripts/check_floorplan.py --top $< --partition $(FLOORPLAN_CHECKS)/tae_head.def --chains \
+	    $(addprefix --lef ,$(CHECK_LEFS) $(HEAD_LEF)) > $@.new; status=$$?; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit $$status; fi
+
+# ----------------------------------------------------------------------------
+# The released top
+# ----------------------------------------------------------------------------
+
+# From release 1.2 on the top is ECO 1's, and the own checks and the
+# hand-off read it.
+RELEASE_TOP_RESULTS := $(ECO1_RESULTS)
+RELEASE_TOP_FINAL   := $(ECO1_FINAL)

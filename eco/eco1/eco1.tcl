@@ -78,6 +78,18 @@ proc new_cell {master_name name connections} {
     return $inst
 }
 
+# delay_chain NAME NET CELLS: hold delay cells in series after NET
+proc delay_chain {name net cells} {
+    set index 0
+    foreach cell $cells {
+        set out [new_net ${name}_$index]
+        new_cell $cell ${name}_$index [list A $net Y $out]
+        set net $out
+        incr index
+    }
+    return $net
+}
+
 proc move_pin {inst_name pin net} {
     set iterm [[start_inst $inst_name] findITerm $pin]
     touch [$iterm getNet]
@@ -130,10 +142,9 @@ new_cell OR4x1_ASAP7_75t_R eco1_status_write_n \
 set clear_write {}
 # The ring data bits arrive with no delay after the ring clock's edge, and
 # the registers that take them are clocked about 100 ps late, so each
-# branch gets a delay cell for hold.
+# branch gets delay cells for hold.
 foreach bit {0 1} port_data [list $ring_data_1 $ring_data_2] {
-    set data [new_net eco1_clear_data_$bit]
-    new_cell $::env(ECO_HOLD_CELL) eco1_clear_data_$bit [list A $port_data Y $data]
+    set data [delay_chain eco1_clear_data_$bit $port_data $::env(ECO_DATA_DELAY)]
     set partial [new_net eco1_clear_write_partial_$bit]
     set write   [new_net eco1_clear_write_$bit]
     new_cell NAND3x1_ASAP7_75t_R eco1_clear_write_partial_$bit \
@@ -207,8 +218,16 @@ set load_clear       [new_net eco1_load_clear]
 set load_clear_long  [new_net eco1_load_clear_buffered]
 set load_error_kept  [new_net eco1_load_error_kept_n]
 set load_error_n [[[start_inst rebuffer1245] findITerm Y] getNet]
+# In shift the ring registers and the core's share the top's scan clock,
+# and the ring leaves come about 300 ps earlier, so the held clears get
+# delay cells for hold on their way into the core. In function the two
+# clocks are asynchronous and the path is the qualified crossing.
+set clear_core {}
+foreach bit {0 1} {
+    lappend clear_core [delay_chain eco1_clear_core_$bit [lindex $clear_shadow_n $bit] $::env(ECO_CROSSING_DELAY)]
+}
 new_cell NOR3x1_ASAP7_75t_R eco1_load_clear \
-    [list A $request_core_n B $acknowledge_core_n C [lindex $clear_shadow_n 0] Y $load_clear]
+    [list A $request_core_n B $acknowledge_core_n C [lindex $clear_core 0] Y $load_clear]
 new_cell BUFx4f_ASAP7_75t_R eco1_load_clear_buffer [list A $load_clear Y $load_clear_long]
 new_cell OR2x2_ASAP7_75t_R eco1_load_error_kept \
     [list A $load_error_n B $load_clear_long Y $load_error_kept]
@@ -222,7 +241,7 @@ set bias_clear_long   [new_net eco1_bias_clear_n_buffered]
 set bias_error_kept   [new_net eco1_bias_error_kept]
 set bias_error [[[start_inst rebuffer1560] findITerm Y] getNet]
 new_cell OR3x1_ASAP7_75t_R eco1_bias_clear_n \
-    [list A $request_core_n B $acknowledge_core_n C [lindex $clear_shadow_n 1] Y $bias_clear_n]
+    [list A $request_core_n B $acknowledge_core_n C [lindex $clear_core 1] Y $bias_clear_n]
 new_cell BUFx4f_ASAP7_75t_R eco1_bias_clear_buffer [list A $bias_clear_n Y $bias_clear_long]
 new_cell AND2x2_ASAP7_75t_R eco1_bias_error_kept \
     [list A $bias_error B $bias_clear_long Y $bias_error_kept]
