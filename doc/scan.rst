@@ -21,12 +21,13 @@ the top's two reset synchronizers, whose asynchronous clear has no scan
 flop in the kit.
 
 The groups and their clocks are listed below. The scan flop counts are the
-sums of the chain lengths that run R41 traced in the final netlists.
+sums of the chain lengths traced in the final netlists of release 1.2: the
+partition's of release 1.1 and ECO 1's top (run R46).
 
 ===========  ================  =========  =========  ========  ==========
 Group        Scan clock port   Rise (ns)  Fall (ns)  Chains    Scan flops
 ===========  ================  =========  =========  ========  ==========
-top          ``scan_clk_top``  0          5          0 to 3    6,089
+top          ``scan_clk_top``  0          5          0 to 3    6,093
 ``u_head0``  ``scan_clk_h0``   2          7          4 to 7    6,311
 ``u_head1``  ``scan_clk_h1``   4          9          8 to 11   6,311
 ``u_head2``  ``scan_clk_h2``   6          11         12 to 15  6,311
@@ -70,6 +71,13 @@ their stitched order. Neighbouring stages then share a leaf in all but
 265 of the partition's 6,307 links and 346 of the top's 6,085, so that
 their links need no hold delay (``runs/hold-buffers.rst``).
 
+ECO 1 added two stages to each of top chains 1 and 2, on the ring clock's
+leaf of the registers around them (``eco/eco1/eco1.tcl``). In chain 1
+``clear_pending[1]`` and ``clear_shadow[1]`` follow stage 1 of the status
+synchronizer of bit 1, and in chain 2 ``clear_pending[0]`` and
+``clear_shadow[0]`` follow ``shadow[17]``. Each chain keeps an even number
+of added inversions, so its value at the output is unchanged.
+
 Chain ``k`` of a partition runs from its ``scan_in[k]`` to its
 ``scan_out[k]``. The top connects chain ``k`` of partition ``h`` to the
 top ports ``scan_in[4 + 4h + k]`` and ``scan_out[4 + 4h + k]`` through
@@ -78,7 +86,7 @@ buffers only, with no register between them.
 2.2 Lengths
 -----------
 
-The chains as R41 traced them in the final netlists are listed below. The
+The chains as R46 traced them in the final netlists are listed below. The
 four partitions are copies of one netlist, so their chains repeat. Stages
 are counted from 1 at ``scan_in``.
 
@@ -86,8 +94,8 @@ are counted from 1 at ``scan_in``.
 Chain  Group        Partition chain  Stages  Inversions  At the output
 =====  ===========  ===============  ======  ==========  =============
 0      top                           1,522   1,522       true
-1      top                           1,522   1,522       true
-2      top                           1,522   1,522       true
+1      top                           1,524   1,524       true
+2      top                           1,524   1,524       true
 3      top                           1,523   1,523       inverted
 4      ``u_head0``  0                1,577   1,587       inverted
 5      ``u_head0``  1                1,578   1,580       true
@@ -107,7 +115,7 @@ Chain  Group        Partition chain  Stages  Inversions  At the output
 19     ``u_head3``  3                1,578   1,584       true
 =====  ===========  ===============  ======  ==========  =============
 
-The chains are 1,522 to 1,578 stages long, 3.55% apart (R41), within the
+The chains are 1,522 to 1,578 stages long, 3.55% apart (R46), within the
 specification's 5% balance limit. A full load or unload takes 1,578 shift
 edges, set by the longest chain.
 

@@ -65,8 +65,8 @@ scan-shift-bad: $(GATE_CELLS)
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-RESET_RTL := $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) \
-             $(sort $(wildcard rtl/head/*.sv))
+# The released RTL: release 1.1's with ECO 1's patch
+RESET_RTL := $(ECO1_SOURCES)
 
 # $(call reset_xcheck_run,FOLDER,SIMULATE,TOP,FILES)
 define reset_xcheck_run
@@ -83,7 +83,7 @@ reset-xcheck: reset-xcheck-rtl reset-xcheck-head
 
 # The clock gate wrapper instantiates the kit's cell, so the RTL run takes
 # the cell models too.
-reset-xcheck-rtl: $(GATE_CELLS)
+reset-xcheck-rtl: $(GATE_CELLS) $(ECO1_SRC)/applied
 	$(call reset_xcheck_run,$(RESET_BUILD)/rtl,simulate_rtl,reset_xcheck_tb,$(GATE_CELLS) $(SRAM_MODEL) $(RESET_RTL) scripts/reset_xcheck_tb.sv)
 
 reset-xcheck-head: $(GATE_CELLS)

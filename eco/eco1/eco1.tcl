@@ -190,10 +190,11 @@ foreach bit {0 1} {
         [list A1 $shadow_load A2 [lindex $clear_pending_n $bit] \
               B1 $shadow_hold B2 [lindex $clear_shadow_n $bit] Y $shadow]
 
-    # Chain: previous, clear_pending, clear_shadow, next
-    new_cell SDFHx1_ASAP7_75t_L "u_reg_node.clear_pending\[$bit\]\$_DFF_P_" \
+    # Chain: previous, clear_pending, clear_shadow, next. The database keeps
+    # the brackets of a register's name escaped, as the netlist's names.
+    new_cell SDFHx1_ASAP7_75t_L "u_reg_node.clear_pending\\\[$bit\\\]\$_DFF_P_" \
         [list CLK $clock SE $enable SI $scan_in D $pending QN [lindex $clear_pending_n $bit]]
-    new_cell SDFHx1_ASAP7_75t_L "u_reg_node.clear_shadow\[$bit\]\$_DFFE_PP_" \
+    new_cell SDFHx1_ASAP7_75t_L "u_reg_node.clear_shadow\\\[$bit\\\]\$_DFFE_PP_" \
         [list CLK $clock SE $enable SI [lindex $clear_pending_n $bit] D $shadow QN [lindex $clear_shadow_n $bit]]
     move_pin $next SI [lindex $clear_shadow_n $bit]
 }
@@ -218,6 +219,14 @@ set load_clear       [new_net eco1_load_clear]
 set load_clear_long  [new_net eco1_load_clear_buffered]
 set load_error_kept  [new_net eco1_load_error_kept_n]
 set load_error_n [[[start_inst rebuffer1245] findITerm Y] getNet]
+# The request and acknowledge registers also start the settings capture,
+# the top's worst setup path, so the clear takes them through buffers of
+# its own and adds one light load to each.
+set request_copy [new_net eco1_request_copy]
+set acknowledge_copy [new_net eco1_acknowledge_copy]
+new_cell BUFx2_ASAP7_75t_R eco1_request_copy [list A $request_core_n Y $request_copy]
+new_cell BUFx2_ASAP7_75t_R eco1_acknowledge_copy [list A $acknowledge_core_n Y $acknowledge_copy]
+
 # In shift the ring registers and the core's share the top's scan clock,
 # and the ring leaves come about 300 ps earlier, so the held clears get
 # delay cells for hold on their way into the core. In function the two
@@ -227,7 +236,7 @@ foreach bit {0 1} {
     lappend clear_core [delay_chain eco1_clear_core_$bit [lindex $clear_shadow_n $bit] $::env(ECO_CROSSING_DELAY)]
 }
 new_cell NOR3x1_ASAP7_75t_R eco1_load_clear \
-    [list A $request_core_n B $acknowledge_core_n C [lindex $clear_core 0] Y $load_clear]
+    [list A $request_copy B $acknowledge_copy C [lindex $clear_core 0] Y $load_clear]
 new_cell BUFx4f_ASAP7_75t_R eco1_load_clear_buffer [list A $load_clear Y $load_clear_long]
 new_cell OR2x2_ASAP7_75t_R eco1_load_error_kept \
     [list A $load_error_n B $load_clear_long Y $load_error_kept]
@@ -241,7 +250,7 @@ set bias_clear_long   [new_net eco1_bias_clear_n_buffered]
 set bias_error_kept   [new_net eco1_bias_error_kept]
 set bias_error [[[start_inst rebuffer1560] findITerm Y] getNet]
 new_cell OR3x1_ASAP7_75t_R eco1_bias_clear_n \
-    [list A $request_core_n B $acknowledge_core_n C [lindex $clear_core 1] Y $bias_clear_n]
+    [list A $request_copy B $acknowledge_copy C [lindex $clear_core 1] Y $bias_clear_n]
 new_cell BUFx4f_ASAP7_75t_R eco1_bias_clear_buffer [list A $bias_clear_n Y $bias_clear_long]
 new_cell AND2x2_ASAP7_75t_R eco1_bias_error_kept \
     [list A $bias_error B $bias_clear_long Y $bias_error_kept]
