@@ -346,3 +346,140 @@ top        99    ``ostate != OS_IDLE`` stuck at 0 in ``out_active``    not analy
                                                                        equivalent (mutant 98 there)
 =========  ====  ====================================================  ===========================================================
 
+=============================================
+R48: survivors of release 1.1 answered
+=============================================
+
+The twelve survivors of R39 and R40 were worked through again, six at each
+level. The RTL is locked, so each survivor got a bench check at the ports
+of the top, a proof kept in ``tests/proofs/``, or a reading of why neither
+was reached. The partition's bench is the top's bench with the partition
+standing as ``dut.u_head0`` to ``dut.u_head3``, so it drives no
+partition pin and sees none. The bench already has the twelve runs that
+the sign-off command allows, so both new checks run at the end of the
+``core_reset`` run, which grew from 5,774 to 23,542 cycles.
+
+The answers are listed below.
+
+=========  ====  ==============================================================  ================================
+Level      No.   Answer                                                          Check
+=========  ====  ==============================================================  ================================
+partition  11    proved equivalent under the top's use of the load port          ``make mutant-proof-11``
+partition  29    caught: a row of 16,385 queries releases tile 0 after its       ``core_reset`` run
+                 first query
+partition  92    proved equivalent with ``scan_mode`` at 0                       ``make mutant-proof-92``
+partition  94    proved equivalent under the row order of the load stream        ``make mutant-proof-94``
+partition  98    open                                                            none
+partition  103   caught: a short core reset keeps a deferred copy alive          ``core_reset`` run
+top        17    proof of R33 stands, same file, line, signal and change         ``make mutant-proof-17``
+top        21    proof of R33 stands, same file, line, signal and change         ``make mutant-proof-21``
+top        27    open                                                            none
+top        91    proof of R33 stands, same file, line, signal and change         ``make mutant-proof-91``
+top        97    open                                                            none
+top        99    proved equivalent within the partition                          ``make mutant-proof-99``
+=========  ====  ==============================================================  ================================
+
+Mutant 29 leaves bit 14 out of the last-query compare, so in a row whose
+query count minus one is 16,384 the first query is taken as the row's last
+one and the partitions release tile 0 after it. The bench sends a row of
+eight one-key queries and keeps its result beats, which the scoreboard
+checks against the model. It then sends the same row with a query count of
+16,385, tiles 0 and 1 of bias ahead of it and only its first eight queries,
+and requires the same result beats, since tile 0 may not be released
+before query 15 (interface specification, Section 3.2). The scoreboard
+keeps no row of that length and is disarmed until a core reset ends it.
+
+Mutant 103 removes the reset of the deferred-copy line ``cpd``. The bench
+stalls the sink so that the third query of a one-key row is deferred, and
+applies a core reset of half a ``clk`` cycle on each of 48 cycles after
+the row's last beat. After each reset a row of one query must give its
+own results (Section 6.1).
+
+The sign-off command's mutant runs show both checks failing on their
+mutants.
+
+::
+
+    29: ERROR: 24259.8 ns core_reset: row of 16385 queries, query 1 head 0 beat 4: got
+        0000000000000000000001006ee40003, the same row of 8 queries gave 0000000000000000000001004086ffea
+    103: ERROR: 9169.2 ns scoreboard: row 0 query 0 head 0 beat 0: got 19d80196f585ffdafa4affed1bd18eec
+         user 0 last 0, expected d1980027000889f5f3680548c4db1454 user 0 last 0
+
+The new proofs are listed below. Each runs under ``make mutant-proofs`` and
+fails on its bad input under ``make mutant-proofs-bad``.
+
+======  ============================================  ===========================  ===============================  =======
+Mutant  Statement                                     Method                       Bad input, counterexample        Time
+======  ============================================  ===========================  ===============================  =======
+11      ``head_load`` equals its mutant at every      miter with invariants,       the same without the reset       9 s
+        output, ``load_ready`` while ``load_valid``   k-induction (``smtbmc``),    rule, step 3
+        is 1 and the write data with a write, while   clock gate cell modelled
+        ``load_valid`` stays 0 for three edges after
+        reset and ``scan_en`` is 0
+92      the SRAM wrapper equals its mutant with       equivalence checker, the     ``scan_mode`` free, not          1 s
+        ``scan_mode`` held at 0                       macro compared at its pins   equivalent
+94      ``head_load`` with ``head_ctrl`` equals the   miter with invariants,       the same without the row         14 s
+        same with the mutant at every controller      k-induction of depth 30      order, step 28
+        output, under the row order of Section 2.1    (``smtbmc``)
+        and ``scan_en`` at 0
+99      ``head_ctrl`` with ``head_out`` equals the    miter, ``abc pdr``           ``out_active`` held at 0,        31 s
+        same with the mutant at every controller                                   step 101
+        output
+======  ============================================  ===========================  ===============================  =======
+
+Mutant 11 resets the wake count to 2, so ``load_ready`` rises for two
+cycles after a reset with no beat on offer. That breaks the wake rule of
+Section 8 at the partition pin. It shows at no port of the top, because
+the load ingress reads ``load_ready`` only while it offers a beat and
+offers none before the settings fetch ends (Section 6.1). The proof states
+exactly that use. Mutant 94 changes ``cur_nkm1`` only in the cycle of a
+start, where it holds the tag of the cycle before or the count of the query
+that ended on that edge. Without the row order the proof fails on a gate
+beat that arrives before its query beat. Mutant 99 is covered by
+``ob_full``, which is set for as long as the output unit is away from
+idle. The equivalence checker was tried first on 99 with the whole
+partition and left it undecided after 12 minutes (log excerpts in
+``tools/logs/``).
+
+Three survivors stay open. Mutant 98 holds the next tile's first query two
+cycles longer after a tile's last query. A simulation with the load source
+paused before query 15 showed head 0 starting query 16 two cycles later,
+but its copy waited behind the output buffer as on the RTL, and that case
+gave the same port traffic. Its only reach to the top's ports is the later
+release of the tile, which the interface specification does not bound.
+Mutants 27 and 97 change one head's ``head_busy`` and one head's
+``load_ready`` wake. The other head of the pair covers ``STATUS`` busy and
+holds the pair's dispatch, and the result merge takes the head in order, so
+no port of the top differs that the bench could see. A proof would need the
+top's load ingress, two heads and the result merge, and was not attempted.
+Each of the three mutants was also simulated on a copy of the RTL, 27 and
+97 in their own head only. In all twelve runs the clock edge of every
+transfer on the three streams, the result data and the ring words matched
+the RTL. A partition bench that drives the partition's own pins would catch
+11 and 98, and 97 where it falls in the partition's draw.
+
+The command's runs after the change are given below.
+
+::
+
+    signoff run signoff/tae_head.toml --only bench    PASS  bench    15 of 15 items passed, 56 s
+    signoff run signoff/tae_top.toml --only bench     PASS  bench    16 of 16 items passed, 59 s
+    signoff run signoff/tae_head.toml --only mutants  all 96.667 % (at least 85), 29 of 30 caught
+                                                      control 85 % (at least 70), 17 of 20 caught
+    signoff run signoff/tae_top.toml --only mutants   all 90 % (at least 85), 27 of 30 caught
+                                                      control 85 % (at least 70), 17 of 20 caught
+
+The kill rates before and after are compared below.
+
+=========  ======================  =====================  ======================  =====================
+Level      All modules, before     All modules, after     Control, before         Control, after
+=========  ======================  =====================  ======================  =====================
+partition  28 of 30 (93.3%)        29 of 30 (96.7%)       16 of 20 (80%)          17 of 20 (85%)
+top        27 of 30 (90%)          27 of 30 (90%)         17 of 20 (85%)          17 of 20 (85%)
+=========  ======================  =====================  ======================  =====================
+
+The sign-off command counts none of the kept proofs. With them, one of the
+partition's six survivors and two of the top's six stay unanswered, and
+they are listed in ``signoff/pending`` as misses of the bench. Coverage,
+gate-level simulation and the lock check were not run with these
+partial runs; the whole runs of R49 ran them with this testbench.

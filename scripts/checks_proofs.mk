@@ -37,6 +37,23 @@ $(PROOF_SOURCE)/head_ctrl_mutant_%.sv: rtl/head/head_ctrl.sv $(PROOF_TESTS)/muta
 	sed -f $(PROOF_TESTS)/strip_assertions.sed -e 's/^module head_ctrl (/module head_ctrl_mutant (/' \
 	    $@.part > $@ && rm $@.part
 
+# Copies of the load intake and the output unit, likewise
+$(PROOF_SOURCE)/head_load_plain.sv: rtl/head/head_load.sv $(PROOF_TESTS)/strip_assertions.sed
+	@mkdir -p $(@D)
+	sed -f $(PROOF_TESTS)/strip_assertions.sed $< > $@
+
+$(PROOF_SOURCE)/head_load_mutant_%.sv: rtl/head/head_load.sv $(PROOF_TESTS)/mutant_%.patch \
+                                       $(PROOF_TESTS)/strip_assertions.sed
+	@mkdir -p $(@D)
+	patch -s --fuzz=0 -r - -o - $< $(PROOF_TESTS)/mutant_$*.patch > $@.part
+	sed -f $(PROOF_TESTS)/strip_assertions.sed -e 's/^module head_load (/module head_load_mutant (/' \
+	    $@.part > $@ && rm $@.part
+
+$(PROOF_SOURCE)/head_out_mutant_%.sv: rtl/head/head_out.sv $(PROOF_TESTS)/mutant_%.patch
+	@mkdir -p $(@D)
+	patch -s --fuzz=0 -r - -o - $< $(PROOF_TESTS)/mutant_$*.patch > $@.part
+	sed 's/^module head_out (/module head_out_mutant (/' $@.part > $@ && rm $@.part
+
 # ----------------------------------------------------------------------------
 # Proof runs
 # ----------------------------------------------------------------------------
@@ -62,6 +79,10 @@ mutant-proofs:
 	  $(MAKE) --no-print-directory mutant-proof-17 || failed=1; \
 	  $(MAKE) --no-print-directory mutant-proof-91 || failed=1; \
 	  $(MAKE) --no-print-directory mutant-proof-21 || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-92 || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-94 || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-99 || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-11 || failed=1; \
 	  [ $$failed -eq 0 ]
 
 mutant-proofs-bad:
@@ -69,17 +90,23 @@ mutant-proofs-bad:
 	  $(MAKE) --no-print-directory mutant-proof-17-bad || failed=1; \
 	  $(MAKE) --no-print-directory mutant-proof-91-bad || failed=1; \
 	  $(MAKE) --no-print-directory mutant-proof-21-bad || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-92-bad || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-94-bad || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-99-bad || failed=1; \
+	  $(MAKE) --no-print-directory mutant-proof-11-bad || failed=1; \
 	  [ $$failed -eq 0 ]
 
-.PHONY: mutant-proof-17 mutant-proof-91 mutant-proof-21 \
-        mutant-proof-17-bad mutant-proof-91-bad mutant-proof-21-bad
+.PHONY: mutant-proof-17 mutant-proof-91 mutant-proof-21 mutant-proof-92 mutant-proof-94 \
+        mutant-proof-99 mutant-proof-11 mutant-proof-17-bad mutant-proof-91-bad \
+        mutant-proof-21-bad mutant-proof-92-bad mutant-proof-94-bad mutant-proof-99-bad \
+        mutant-proof-11-bad
 
 mutant-proof-17: $(PROOF_SOURCE)/clock_reset_mutant.sv
 	$(call proof_run,17,proof,PASS)
 
 # Mutant 91 is proved by the equivalence checker, from a reset.
 mutant-proof-91: rtl/head/head_ctrl.sv $(PROOF_TESTS)/mutant_91.patch
-	$(call mutant_equivalence,$(PROOF_BUILD)/91_equivalence,$(PROOF_TESTS)/mutant_91.patch,0)
+	$(call mutant_equivalence,$(PROOF_BUILD)/91_equivalence,$(PROOF_TESTS)/mutant_91.patch,0,head_ctrl,rtl/head/head_ctrl.sv,$(PROOF_EQ_RESET))
 
 mutant-proof-21: $(PROOF_SOURCE)/head_ctrl_plain.sv $(PROOF_SOURCE)/head_ctrl_mutant_21.sv
 	$(call proof_run,21,proof,PASS)
@@ -92,7 +119,45 @@ mutant-proof-17-bad: $(PROOF_SOURCE)/clock_reset_mutant.sv
 
 # The checker must find the difference (exit 1).
 mutant-proof-91-bad: rtl/head/head_ctrl.sv $(PROOF_TESTS)/mutant_91.patch $(PROOF_TESTS)/mutant_91_bad.patch
-	$(call mutant_equivalence,$(PROOF_BUILD)/91_bad_equivalence,$(PROOF_TESTS)/mutant_91.patch $(PROOF_TESTS)/mutant_91_bad.patch,1)
+	$(call mutant_equivalence,$(PROOF_BUILD)/91_bad_equivalence,$(PROOF_TESTS)/mutant_91.patch $(PROOF_TESTS)/mutant_91_bad.patch,1,head_ctrl,rtl/head/head_ctrl.sv,$(PROOF_EQ_RESET))
 
 mutant-proof-21-bad: $(PROOF_SOURCE)/head_ctrl_plain.sv $(PROOF_SOURCE)/head_ctrl_mutant_21_bad.sv
 	$(call proof_run,21,bad,FAIL)
+
+# Mutant 92 of the partition is proved by the equivalence checker with
+# scan_mode held at 0, as in function mode (interface specification,
+# Section 1). Its bad input is the same job with scan_mode free.
+mutant-proof-92: rtl/common/tae_sram_256x128.sv $(PROOF_TESTS)/mutant_92.patch
+	$(call mutant_equivalence,$(PROOF_BUILD)/92_equivalence,$(PROOF_TESTS)/mutant_92.patch,0,tae_sram_256x128,rtl/common/tae_sram_256x128.sv,$(PROOF_EQ_SCAN))
+
+mutant-proof-92-bad: rtl/common/tae_sram_256x128.sv $(PROOF_TESTS)/mutant_92.patch
+	$(call mutant_equivalence,$(PROOF_BUILD)/92_bad_equivalence,$(PROOF_TESTS)/mutant_92.patch,1,tae_sram_256x128,rtl/common/tae_sram_256x128.sv,$(PROOF_EQ_FREE))
+
+# Mutant 94 of the partition changes cur_nkm1 only where a start follows
+# another query at once, which the row order keeps within one row. The
+# proof runs the load intake and both controllers under that order, and
+# its bad input drops the order.
+mutant-proof-94: $(PROOF_SOURCE)/head_load_plain.sv $(PROOF_SOURCE)/head_ctrl_plain.sv \
+                 $(PROOF_SOURCE)/head_ctrl_mutant_94.sv
+	$(call proof_run,94,proof,PASS)
+
+mutant-proof-94-bad: $(PROOF_SOURCE)/head_load_plain.sv $(PROOF_SOURCE)/head_ctrl_plain.sv \
+                     $(PROOF_SOURCE)/head_ctrl_mutant_94.sv
+	$(call proof_run,94,bad,FAIL)
+
+# Mutant 99 of the top leaves the output state out of out_active, which
+# ob_full covers in the controller. Its bad input holds out_active at 0.
+mutant-proof-99: $(PROOF_SOURCE)/head_ctrl_plain.sv $(PROOF_SOURCE)/head_out_mutant_99.sv
+	$(call proof_run,99,proof,PASS)
+
+mutant-proof-99-bad: $(PROOF_SOURCE)/head_ctrl_plain.sv $(PROOF_SOURCE)/head_out_mutant_99_bad.sv
+	$(call proof_run,99,bad,FAIL)
+
+# Mutant 11 of the partition changes load_ready only in the first cycles
+# after a reset, before the top can offer a beat. Its bad input lets a
+# beat come at once.
+mutant-proof-11: $(PROOF_SOURCE)/head_load_plain.sv $(PROOF_SOURCE)/head_load_mutant_11.sv
+	$(call proof_run,11,proof,PASS)
+
+mutant-proof-11-bad: $(PROOF_SOURCE)/head_load_plain.sv $(PROOF_SOURCE)/head_load_mutant_11.sv
+	$(call proof_run,11,bad,FAIL)

@@ -1253,6 +1253,8 @@ module tae_tb;
     check_counters();
   endtask
 
+  `include "tae_tb_reset_cases.svh"
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1298,7 +1300,11 @@ module tae_tb;
       "mixed":      test_mixed();
       "random":     test_random();
       "slow_sink":  test_slow_sink();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_short_reset();
+        test_long_row();
+      end
       "ring_reset": test_ring_reset();
       "ring":       test_ring();
       "gates":      test_gates();
