@@ -59,4 +59,9 @@ R40  7ed6d10  tae_top   sign-off, whole run, recorded   +16.2     0         +8.9
 R41  7ed6d10  engine    own checks, release 1.1         +16.1     0         +8.7         \-        \-   \-          release-1.1.rst
 R42  7ed6d10  engine    sign-off, release bars          +16.2     0         +8.9         \-        0    \-          release-1.1.rst
 R43  50e6e70  engine    release 1.1, clean checkout     +16.2     0         +8.9         \-        0    \-          clean-run.rst
+R44  8515419  tae_top   ECO 1, first route              \-        \-        -59.2        \-        \-   \-          eco1.rst
+R45  72b6eab  tae_top   ECO 1, sign-off, whole run      +10.7     0         +8.9         \-        0    3,699       eco1.rst
+R46  a9bfa1a  tae_top   ECO 1, sign-off, whole run      +16.2     0         +8.9         \-        0    3,699       eco1.rst
+R47  a9bfa1a  engine    own checks, ECO 1               +16.1     0         +8.7         \-        \-   \-          eco1.rst
+R48  30cc78c  engine    mutant survivors, proofs        \-        \-        \-           \-        \-   \-          mutants.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
