@@ -51,6 +51,7 @@ ci:
 	scripts/ci_steps.sh \
 	  "model|$(MAKE) model-selftest" \
 	  "function|signoff run signoff/tae_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function" \
+	  "eco1-function|$(MAKE) eco1-design && signoff run signoff/tae_top_eco1.toml --only design,bench -j $(CI_JOBS) --out build/signoff/ci_eco1" \
 	  "head-design|signoff run signoff/tae_head.toml --only lock,design --out build/signoff/ci_head_design" \
 	  "head-place|$(MAKE) head-check" \
 	  "head-equivalence|$(MAKE) head-equiv-placed" \
