@@ -120,3 +120,51 @@ R-25   Results held back by ``m_res_tready`` keep the  minor      The idle state
        merge gate open, against the idle statement                                                                window)
 =====  ==============================================  =========  ==============================================  ====================================
 
+
+The findings of the fourth review, on the framing error clear of ECO 1
+(interface specification, Sections 5 and 6, and specification, Sections
+3.1, 3.2 and 3.5), are listed below. The reviewer was given the
+requirements and those sections only. None of the findings was a fault
+of the RTL change, which already gave the outcome that each fix states.
+Each was a case that the text gave wrongly or left open, and each is now
+stated there.
+
+=====  ==============================================  =========  ==============================================  ====================================
+Row    Failing case                                    Severity   Fix                                             Cover
+=====  ==============================================  =========  ==============================================  ====================================
+R-26   A handshake requested but not yet loaded takes  moderate   Section 5.4 gives the read-back edges for each  ``test=ring`` (clear cases)
+       the clear early, so a read on the fourth edge              state of the handshake at the write: none,
+       can return the cleared bit against the text                requested, or loaded
+R-27   The sixth-edge figure disagreed with Section    moderate   The figures hold at the nominal clocks, where   ``test=ring`` (clear cases)
+       5.2 and with the statement that each of four               only the two crossings into the core can take
+       crossings may add a cycle                                  a cycle more
+R-28   No read-back figure when the write meets a      moderate   Section 5.4 gives ninth edge at the latest,     ``test=ring`` (clear cases)
+       handshake past its load                                    and Section 3.5 the edges of the handshake
+R-29   Which of set and clear wins on ``changed`` on   moderate   Section 3.5 states that a write on the load     ``test=ring`` (clear cases)
+       the load edge was not stated; the other way                edge sets ``changed`` again, so the next
+       round leaves a clear pending with no handshake             handshake takes the clear
+R-30   A handshake cut by a ring reset gives the core  moderate   Sections 5.4 and 6.2 state that the core takes  ``test=ring_reset``,
+       the ring's reset values, against "keeps the                the reset values then, and that a clear also    ``test=ring`` (clear cases)
+       settings until the next ring write"                        renews the core's settings
+R-31   A ring reset on the edge of the shadow load     minor      The ring reset acts on the first ``ring_clk``   ``test=ring`` (clear cases)
+       was left open                                              edge after ``ring_rst_n`` falls; a clear
+                                                                  loaded before it is applied, one loaded on it
+                                                                  is dropped, and ``shadow`` and
+                                                                  ``clear_shadow`` take no reset
+R-32   A short core reset in mid-handshake left the    minor      Section 6.1 states that the fetch waits until   ``test=core_reset``
+       fetch's timing open                                        the acknowledge of the cut handshake has
+                                                                  fallen
+R-33   An error detected between the write and the     moderate   A table row states that such an error is        ``test=ring`` (clear cases)
+       capture is cleared, and "taken" had three                  cleared, with the window, and the text uses
+       meanings                                                   "loaded" (ring edge) and "applied" (``clk``
+                                                                  edge) throughout
+R-34   Section 5.3 renewed the settings after "each    minor      Section 5.3 names the writes that renew the     ``test=ring`` (clear cases)
+       ring write", against a STATUS write of zeros               settings
+       that has no effect
+R-35   Wording: "stays set" for a bit that was 0,      minor      Reworded in Sections 5.4 and 3.5                none needed
+       "returns 0" after a new error, the count of
+       crossing signals, the request in "held until
+       it falls"
+R-36   ``ring_out`` idle words from the synchronous    minor      No change: ``ring_out`` is gated by the ring    ``test=ring_reset``
+       reset's first edge only                                    reset directly, as Section 6.2 states
+=====  ==============================================  =========  ==============================================  ====================================

@@ -19,14 +19,16 @@ north edge and the results leave on the south edge. The ring ports,
 ``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
 M4, M5 and M7, and the power pins on M9.
 
-Release 1.1 is built from the final databases of commit 7ed6d10. Both
-levels are signed off on them by the sign-off command, the partition in
-run R39 and the top, in both modes, in run R40, and both pass the release
-bars on this build (runs R42). Figures are marked with the run that gave
-them, and Section 8 lists those that are estimates. Figures of analyses
-that were not repeated on release 1.1 are marked as release 1.0's
-(Section 6). The clock insertion at the stream port registers misses the
-specification's limit (Section 3.2).
+Release 1.2 is release 1.1's partition, unchanged, and release 1.1's top
+with ECO 1, a change of the register ring's ``STATUS`` made on the routed
+top (Section 4). The partition is signed off on the final databases of
+commit 7ed6d10 (runs R39 and R49) and ECO 1's top on its own final
+database (run R49); the runs of release 1.2 under the release bars are
+not yet recorded. Figures are
+marked with the run that gave them, and Section 8 lists those that are
+estimates. Figures of analyses that were not repeated are marked as
+release 1.1's or 1.0's (Section 6). The clock insertion at the stream
+port registers misses the specification's limit (Section 3.2).
 
 2 Hand-off views
 ================
@@ -120,8 +122,9 @@ is named without its library, so a file reads at any corner. The top's
 sessions hold the partitions as their views of the same mode.
 
 The checks that ``make handoff`` runs are listed below, with their results
-on the final databases of commit 7ed6d10 (run R41), which are the ones
-that R39 and R40 signed off.
+on release 1.2's final databases (run R47): the partition's of commit
+7ed6d10, which R39 and R49 signed off, and ECO 1's top, which R49 signed
+off.
 
 =======================  ==============================================  ===================================
 Check                    Condition                                       Result
@@ -169,7 +172,8 @@ The port budgets count from the mean clock arrival at the top's port
 registers, so the chip's tree must deliver ``clk`` to the engine's ``clk``
 pin early by that insertion delay relative to the registers at the other
 end of each stream. The insertion delays at SS in function mode are given
-below (run R41, late arrival after the ``clk`` port).
+below (run R47, late arrival after the ``clk`` port). ECO 1 added
+registers on ``ring_clk`` only, and these figures are release 1.1's.
 
 =========================  =====  ========  =========  ========
 Registers                  Count  Min (ps)  Mean (ps)  Max (ps)
@@ -235,6 +239,17 @@ Port              Connect to        Rule
                   ``ring_in``
 ================  ================  ====================================================
 
+From release 1.2 the two framing error bits of ``STATUS`` are cleared by
+a ring write to address 0x04 with a 1 in bit 1 (load) or bit 2 (bias),
+without a core reset, so that the rows in flight and the tile buffers are
+kept. The clear travels with the settings handshake and also renews the
+core's copy of ``CONTROL``, ``SCORE_SCALE`` and ``BIAS_SCALE``. A read on
+the ninth ``ring_clk`` edge after the write's data word returns the bit
+cleared in every case, and on the sixth when no settings handshake was in
+progress. The rules, and the outcome when a clear meets a new error, a
+settings write or a reset, are given in the Ionian-TAE interface, Section
+5.4. No port, pin, clock, timing budget or supply changed.
+
 Both streams must restart with a row header after ``rst_n`` rises, and
 the ring master must send idle words for three ``ring_clk`` cycles after
 ``ring_rst_n`` rises. The behaviour of each reset alone is given in the
@@ -259,7 +274,7 @@ pattern        checkerboard, VDD where column plus row is even
 bumps          18 VDD and 17 VSS, 16 um pads
 =============  ============================================================
 
-The power figures are given below (run R41, typical corner, at 0.70 V).
+The power figures are given below (run R47, typical corner, at 0.70 V).
 The static drop is the sum of both levels at 1.25 times the peak power,
 against 3% per rail.
 
@@ -274,7 +289,7 @@ static drop, VSS            1.90%        0.36%
 These figures assume 7 mW for each SRAM while it is read or written and
 0.3 mW while it is idle, as the specification states, with every SRAM
 idle in shift. A drop map of each level and mode, drawn from the analyses
-of R41, is given in the IR record (Idle power and static IR drop, Drop
+of R47, is given in the IR record (Idle power and static IR drop, Drop
 maps).
 
 6 Timing of the partition abstract
@@ -361,6 +376,12 @@ Target                          Bad input
                                 ``scan_en`` untimed by the abstract
 ==============================  ==================================================
 
+The sign-off command's DRC runs the kit's deck on a sample of windows of
+a die larger than 36 windows, so neither level's GDS is checked whole by
+it: the partition's on 36 of its 180 windows (run R39) and the top's on
+200 of its 999 (runs R40 and R49). The windows not drawn are not checked
+by any deck.
+
 8 Estimates
 ===========
 
@@ -372,12 +393,20 @@ Figure                                  Basis
 every slack and timing view             the SRAM has a typical Liberty view only, derated by
                                         10% at every corner
 power and static drop (Section 5)       the specification's SRAM power, not a measured one
-clock insertion (Section 3.2)           run R41, the SRAM's typical view
+clock insertion (Section 3.2)           run R47, the SRAM's typical view
 abstract differences (Section 6)        run R41, the SRAM's typical view
 ======================================  =======================================================
 
 9 Releases
 ==========
+
+Release 1.2 is release 1.1 with ECO 1 on the routed top. For chip
+integration the only change is the write-one-to-clear of ``STATUS`` bits
+[1] and [2] from the register ring (Section 4). The ports, pins, pin
+order, outline, clock tree, budgets, supplies and the partition's views
+are release 1.1's; the top's netlist, DEF, GDS, SPEF and Liberty change by
+ECO 1's 35 cells and 71 rerouted nets. The commit of release 1.2 is named
+here once its clean-checkout run is recorded.
 
 Release 1.1 is commit 50e6e70 of the engine's repository. Its views are
 built by ``make signoff`` and ``make handoff`` from that commit in a clean
