@@ -101,9 +101,9 @@ $(ECO1_START): $(TOP_RESULTS)/6_final.odb
 
 # The frozen comparison reads the start as DEF, which any reader of the
 # layout takes.
-$(ECO1_START_DEF): $(TOP_RESULTS)/6_final.def
+$(ECO1_START_DEF): $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
-	cp $< $@.new
+	cp $(TOP_RESULTS)/6_final.def $@.new
 	$(call replace_if_changed,$@.new,$@)
 
 # ----------------------------------------------------------------------------
@@ -167,6 +167,50 @@ $(ECO1_BUILD)/floorplan.txt: $(ECO1_FINAL)/tae_top.def $(FLOORPLAN_CHECKS)/tae_h
 	$(PYTHON) scripts/check_floorplan.py --top $< --partition $(FLOORPLAN_CHECKS)/tae_head.def --chains \
 	    $(addprefix --lef ,$(CHECK_LEFS) $(HEAD_LEF)) > $@.new; status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit $$status; fi
+
+# ----------------------------------------------------------------------------
+# The patched testbench on the released RTL
+# ----------------------------------------------------------------------------
+
+# The testbench and model of ECO 1 must fail on release 1.1's RTL, which
+# has no clear. eco1-bench-released applies the bench patch alone to a
+# copy, runs the sign-off command's design and bench checks on it, and
+# passes only if the design check passes, the bench check fails and the
+# clear's own checks are among the failures. ECO1_RELEASED_PATCHES names
+# the patches applied; with every patch (the bad input) the target fails.
+ECO1_REL_BUILD := build/eco1_released
+ECO1_RELEASED_PATCHES ?= eco/eco1/bench.patch
+
+.PHONY: eco1-bench-released eco1-bench-released-bad
+
+eco1-bench-released: $(ECO1_REL_BUILD)/verdict.txt
+
+eco1-bench-released-bad:
+	! $(MAKE) --no-print-directory eco1-bench-released ECO1_REL_BUILD=build/eco1_released_bad \
+	    ECO1_RELEASED_PATCHES="$(ECO1_PATCHES)"
+	@echo "eco1-bench-released fails on the patched RTL, as it must"
+
+$(ECO1_REL_BUILD)/verdict.txt: $(ECO1_ORIGINAL) $(ECO1_RELEASED_PATCHES) eco/eco1/design_file.py \
+                               signoff/tae_top_eco1.toml
+	rm -rf $(ECO1_REL_BUILD) && mkdir -p $(ECO1_REL_BUILD)/src/tests/cases
+	cp -r rtl tb model design.json $(ECO1_REL_BUILD)/src/
+	cp tests/cases/model_vectors.hex $(ECO1_REL_BUILD)/src/tests/cases/
+	for patch in $(ECO1_RELEASED_PATCHES); do \
+	  patch -d $(ECO1_REL_BUILD)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO1_REL_BUILD)/patch.log 2>&1 \
+	    && ! grep -q -E 'offset|fuzz' $(ECO1_REL_BUILD)/patch.log \
+	    || { cat $(ECO1_REL_BUILD)/patch.log; echo "$$patch does not apply exactly"; exit 1; }; \
+	done
+	$(PYTHON) eco/eco1/design_file.py $(ECO1_REL_BUILD)/src/design.json $(ECO1_REL_BUILD)/src $(ECO1_REL_BUILD)/design.json
+	sed 's|^design *=.*|design   = "$(ECO1_REL_BUILD)/design.json"|' signoff/tae_top_eco1.toml > $(ECO1_REL_BUILD)/check.toml
+	grep -q '^design   = "$(ECO1_REL_BUILD)/design.json"' $(ECO1_REL_BUILD)/check.toml
+	signoff run $(ECO1_REL_BUILD)/check.toml --only design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(ECO1_REL_BUILD)/signoff > $(ECO1_REL_BUILD)/signoff.log 2>&1; echo "exit $$?" >> $(ECO1_REL_BUILD)/signoff.log
+	@grep -E '^SIGNOFF' $(ECO1_REL_BUILD)/signoff.log
+	grep -E '^SIGNOFF FAIL .*failed: bench' $(ECO1_REL_BUILD)/signoff.log | grep -v 'failed: .*design'
+	grep -rh 'ERROR: .* status_clear: ' $(ECO1_REL_BUILD)/signoff > $(ECO1_REL_BUILD)/clear_errors.txt
+	{ grep -E '^SIGNOFF' $(ECO1_REL_BUILD)/signoff.log; \
+	  echo "status_clear checks failed: $$(wc -l < $(ECO1_REL_BUILD)/clear_errors.txt)"; } > $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # The released top
