@@ -64,4 +64,8 @@ R45  72b6eab  tae_top   ECO 1, sign-off, whole run      +10.7     0         +8.9
 R46  a9bfa1a  tae_top   ECO 1, sign-off, whole run      +16.2     0         +8.9         \-        0    3,699       eco1.rst
 R47  a9bfa1a  engine    own checks, ECO 1               +16.1     0         +8.7         \-        \-   \-          eco1.rst
 R48  30cc78c  engine    mutant survivors, proofs        \-        \-        \-           \-        \-   \-          mutants.rst
+R49  b238a8a  engine    whole runs, release 1.2 bench   +16.2     0         +8.9         \-        0    3,699       release-1.2.rst
+R51  79291dd  engine    second checkout, stamps only    \-        \-        \-           \-        \-   \-          release-1.2.rst
+R52  031319c  engine    clean checkout, stopped at ECO  +25.5     0         +12.0        \-        0    \-          release-1.2.rst
+R53  9be05f5  tae_top   patched bench on released RTL   \-        \-        \-           \-        \-   \-          release-1.2.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
