@@ -37,7 +37,7 @@ flat timing, hold and power reports) since git gives the sources the
 clone's date. Those reruns gave byte-identical files.
 
 2 Whole runs with the testbench of release 1.2 (R49, commit b238a8a)
-===================================================================
+====================================================================
 
 Each configuration ran whole with ``-j 8 --record``. The reports of these
 runs were kept on the machine that ran them, which was replaced; the
