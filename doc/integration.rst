@@ -23,8 +23,9 @@ Release 1.2 is release 1.1's partition, unchanged, and release 1.1's top
 with ECO 1, a change of the register ring's ``STATUS`` made on the routed
 top (Section 4). The partition is signed off on the final databases of
 commit 7ed6d10 (runs R39 and R49) and ECO 1's top on its own final
-database (run R49); the runs of release 1.2 under the release bars are
-not yet recorded. Figures are
+database (run R49). Both give SIGNOFF PASS under the release bars (run
+R56), on the layouts that a clean checkout of the release commit, 536c885,
+rebuilt (run R54). Figures are
 marked with the run that gave them, and Section 8 lists those that are
 estimates. Figures of analyses that were not repeated are marked as
 release 1.1's or 1.0's (Section 6). The clock insertion at the stream
@@ -306,8 +307,8 @@ It writes ``build/flat/abstract_compare.rpt``. It fails on a pin that the
 abstract reads as met while the flat partition misses it, on a pin that
 the flat partition times and the abstract does not, on a group without
 pins or timed on neither side, and on a figure file that is missing or
-cannot be read. The largest differences on the final databases (run R41)
-are given below, as the abstract's slack less the flat one. In every
+cannot be read. The largest differences on the final databases (run R41,
+and run R58 on ECO 1's top, which gave the same figures) are given below, as the abstract's slack less the flat one. In every
 group the largest difference falls on the same pin and check in both
 modes, within 0.002 ps.
 
@@ -405,8 +406,14 @@ integration the only change is the write-one-to-clear of ``STATUS`` bits
 [1] and [2] from the register ring (Section 4). The ports, pins, pin
 order, outline, clock tree, budgets, supplies and the partition's views
 are release 1.1's; the top's netlist, DEF, GDS, SPEF and Liberty change by
-ECO 1's 35 cells and 71 rerouted nets. The commit of release 1.2 is named
-here once its clean-checkout run is recorded.
+ECO 1's 35 cells and 71 rerouted nets. Release 1.2 is commit 536c885. Its
+views are built by ``make signoff`` and ``make handoff`` from that commit
+in a clean checkout, which ran in run R54 (42 minutes 30 seconds) and
+rebuilt the layouts whose figures this document gives, with ECO 1's start
+the same, byte for byte, as release 1.1's final top built from release
+1.1's commit (run R57). Both levels give SIGNOFF PASS, also under the
+release bars (run R56). The abstract comparison on ECO 1's top is within
+5.1 ps on every group (run R58).
 
 Release 1.1 is commit 50e6e70 of the engine's repository. Its views are
 built by ``make signoff`` and ``make handoff`` from that commit in a clean

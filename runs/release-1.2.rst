@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==========================================
-R49 to R52: release 1.2
+R49 to R58: release 1.2
 ==========================================
 
 Release 1.2 is release 1.1's partition with ECO 1's top
@@ -74,7 +74,12 @@ to a copy of release 1.1's RTL and ran the design and bench checks on it
 The design check passed and the bench check failed on the clear's own
 checks, so the testbench tells the released RTL from ECO 1's. Its bad
 input, ``make eco1-bench-released-bad`` (every patch applied, where the
-target must fail), was not run in this session.
+target must fail), ran on commit 536c885 in 1 min 20 s (R55): with the
+RTL patch applied the design and bench checks both passed, so the target
+found no failed bench and stopped, as it must::
+
+    SIGNOFF PARTIAL tae_top_eco1 (not signed off): 2 passed; not run: lock, ...
+    eco1-bench-released fails on the patched RTL, as it must
 
 4 Clean checkout of commit 031319c (R52, first attempt)
 =======================================================
@@ -92,3 +97,116 @@ build (the working builds had it from earlier runs). Commit 9be05f5 makes
 it wait for the top's final stage instead. The ECO, its sign-off, the own
 checks and the hand-off were therefore not run from a clean checkout, and
 ``signoff run --release`` was not run on release 1.2: both are open.
+
+5 Clean checkout of commit 536c885, release 1.2 (R54)
+=====================================================
+
+A clone of commit 536c885 at another path, with an empty build folder (a
+link to an empty folder under ``/var/cache``) and an empty environment
+beside ``PATH`` and ``HOME``, ran::
+
+    env -i PATH=$PATH HOME=<empty folder> make -j3 -k signoff handoff SIGNOFF_JOBS=8
+
+from 15:46:26 to 16:28:56 UTC on 2026-12-22, 42 min 30 s, and ended with
+exit 2 on the clock level check alone. The run rebuilt release 1.1's
+partition and top from the locked RTL, applied ECO 1 to the rebuilt top,
+ran both whole sign-off runs, the own checks on ECO 1's final databases
+and ``make handoff``::
+
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tae_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    --- scan-shift: passed in 295 s
+    --- reset-xcheck: passed in 1 s
+    --- flat-timing: passed in 13 s
+    --- clock-levels: FAILED in 5 s, last lines of build/ci/clock-levels.log:
+    --- vt-share: passed in 2 s
+    --- hold-classes: passed in 8 s
+    --- idle-power: passed in 1672 s
+    --- ir-drop: passed in 146 s
+    --- drop-maps: passed in 7 s
+    --- floorplan: passed in 7 s
+    failed steps: clock-levels
+
+Every figure of the two sign-off reports that ``runs/signoff.csv`` holds
+is the recorded one (R49): partition setup +25.543 ps and hold +11.979
+ps, 31,373 synthesized cells, 5,405.48 um2; ECO 1's top 35 cells added,
+0 removed, resized and moved, 71 nets rerouted, setup +16.249 ps at SS
+and hold +8.943 ps at FF, 14,945 synthesized cells, 3,699.21 um2, wire
+length 484,680 um. The own checks gave R47's figures: scan shift through
+all 20 chains on ECO 1's final netlist, no unknown control output after
+either reset, flat timing setup +16.1 / hold +8.7 ps in function mode
+and +1174.5 / +8.7 ps in shift (SS and FF), +151.5 / +18.7 and +1392.6 /
++18.6 ps at TT, SLVT 6.3% of the engine's cells, 878 and 2,469 hold
+buffers, idle power 5.286 mW (8.6% of 61.467 mW), IR 1.80% VDD and 1.90%
+VSS in function and 0.66% and 0.36% in shift at 1.25 times peak, chains
+of 1,522 to 1,578 flops (3.5%). The drop maps that it drew are the
+committed files. The clock level check fails on the pending item
+``port_clock_insertion`` alone (489.4 to 547.1 ps at SS). ``make
+handoff`` wrote every view of Section 4 of the README, and its SDC checks
+passed on both levels in both modes.
+
+6 Release bars (R56, the checkout of R54)
+=========================================
+
+In the same checkout, on the layouts of R54, ``signoff run
+signoff/tae_head.toml -j 8 --release`` and then ``signoff run
+signoff/tae_top_eco1.toml -j 8 --release``, with the partition's release
+run as the level below:
+
+::
+
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tae_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's run took 15 min 52 s and ECO 1's 21 min 54 s. Every
+figure of both release reports equals that of R54's whole runs, the
+simulator's run time aside.
+
+7 Release 1.1's layouts from release 1.1's own commit (R57)
+===========================================================
+
+A clone of commit 50e6e70, release 1.1, with its own empty build folder,
+ran ``make -j2 top-final head-final NUM_CORES=4`` in 3 min 8 s. Compared
+with the build of R54:
+
+==============================================  ================================================
+File                                            Against R54's build
+==============================================  ================================================
+top final DEF against ECO 1's start DEF         byte for byte the same
+top final netlist and DEF (``6_final``)         byte for byte the same
+top final GDS (``6_final.gds``)                 same content by KLayout's layout comparison
+partition final DEF and netlist                 byte for byte the same
+partition final GDS                             same content by KLayout's layout comparison
+==============================================  ================================================
+
+The GDS files differ only in the time stamps of their headers. The
+comparison script (``LayoutDiff.compare`` of KLayout's Python module) was
+seen to report a difference between the partition's GDS and the top's.
+So ECO 1's start, which make rebuilds from the locked RTL, is release
+1.1's final top as release 1.1's commit builds it, and release 1.1 stays
+buildable from its commit. Release 1.0 (d2f90fc) was not rebuilt in this
+release; its last clean-checkout run is R35.
+
+8 Abstract comparison on release 1.2 (R58, the checkout of R54)
+===============================================================
+
+``make abstract-compare`` timed ECO 1's top in both modes at SS and FF
+with the partitions once as their views and once as netlist and SPEF, in
+17 s::
+
+    Largest difference: -5.1 ps, setup at u_head2/res_ready, shift slow
+    Pins that only the flat partition times: 0
+    Pins that only the abstract times: 0
+    ABSTRACT COMPARE PASS
+
+``make abstract-compare-bad`` failed on all three of its bad inputs, as it
+must. The largest difference is release 1.1's (R41, 5.1 ps).
+
+9 Not checked
+=============
+
+No run is numbered R50. The reports of R49 were lost with the machine
+that ran them, so R54's reports were compared with the figures that
+``runs/signoff.csv`` keeps, not with R49's reports. Release 1.0 was not
+rebuilt. The points of Section 0 of the README that are not checked or
+checked only in part hold for release 1.2 as well.

@@ -68,4 +68,9 @@ R49  b238a8a  engine    whole runs, release 1.2 bench   +16.2     0         +8.9
 R51  79291dd  engine    second checkout, stamps only    \-        \-        \-           \-        \-   \-          release-1.2.rst
 R52  031319c  engine    clean checkout, stopped at ECO  +25.5     0         +12.0        \-        0    \-          release-1.2.rst
 R53  9be05f5  tae_top   patched bench on released RTL   \-        \-        \-           \-        \-   \-          release-1.2.rst
+R54  536c885  engine    release 1.2, clean checkout     +16.2     0         +8.9         \-        0    \-          release-1.2.rst
+R55  536c885  tae_top   released RTL check, bad input   \-        \-        \-           \-        \-   \-          release-1.2.rst
+R56  536c885  engine    sign-off, release bars          +16.2     0         +8.9         \-        0    \-          release-1.2.rst
+R57  50e6e70  engine    release 1.1 layouts rebuilt     \-        \-        \-           \-        \-   \-          release-1.2.rst
+R58  536c885  engine    abstract against flat           \-        \-        \-           \-        \-   \-          release-1.2.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
