@@ -483,3 +483,38 @@ partition's six survivors and two of the top's six stay unanswered, and
 they are listed in ``signoff/pending`` as misses of the bench. Coverage,
 gate-level simulation and the lock check were not run with these
 partial runs; the whole runs of R49 ran them with this testbench.
+
+=============================================
+R59: a bench check at the partitions' pins
+=============================================
+
+Mutants 27 and 97 each break a rule of the partition's own pins
+(interface specification, Section 8): 27 lets ``head_busy`` fall while a
+row's keys load, and 97 keeps ``load_ready`` from resting low when idle.
+A fourth attempt gave the bench, in a working copy of commit f41c64c, a
+monitor of both rules at the pins of
+each partition, read through the hierarchy (``dut.u_head0`` to
+``dut.u_head3``): ``load_ready`` at 0 after four edges without
+``load_valid``, and ``head_busy`` at 1 from the second edge after a row's
+header transfers at the partition's load port until its last statistics
+beat transfers, with the check of a head left off after a break of the
+row order. On the RTL all twelve runs passed with the monitor
+(``signoff run signoff/tae_top.toml --only bench``, 16 of 16 items, 34 s;
+each head's busy rule checked on 3,295 to 266,481 edges and its rest rule
+on 731 to 18,388 edges a run).
+
+The sign-off command's mutant check then failed to build the bench:
+
+::
+
+    ERROR mutants      0 of 1 items passed, 30 s
+        error run: the bench does not build: %Error: tb/tae_tb.sv:340:33: Can't find
+        definition of 'u_head0' in dotted scope/variable: 'dut.u_head0'
+
+That check runs the bench on a synthesized, flattened netlist of the
+mutated design, one module ``tae_top`` in which only cell instances (clock
+gates and SRAM macros) keep their hierarchical names, so no partition pin
+can be named from the bench. A check that reads the partitions' pins can
+therefore never count as a kill there, and the monitor was taken out
+again; the testbench of release 1.2 is unchanged. The three survivors stay
+in ``signoff/pending`` with this attempt added.

@@ -73,4 +73,5 @@ R55  536c885  tae_top   released RTL check, bad input   \-        \-        \-  
 R56  536c885  engine    sign-off, release bars          +16.2     0         +8.9         \-        0    \-          release-1.2.rst
 R57  50e6e70  engine    release 1.1 layouts rebuilt     \-        \-        \-           \-        \-   \-          release-1.2.rst
 R58  536c885  engine    abstract against flat           \-        \-        \-           \-        \-   \-          release-1.2.rst
+R59  f41c64c  engine    partition pin monitor, bench    \-        \-        \-           \-        \-   \-          mutants.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
