@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==========================================
-R49 to R58: release 1.2
+R49 to R60: release 1.2
 ==========================================
 
 Release 1.2 is release 1.1's partition with ECO 1's top
@@ -202,11 +202,22 @@ with the partitions once as their views and once as netlist and SPEF, in
 ``make abstract-compare-bad`` failed on all three of its bad inputs, as it
 must. The largest difference is release 1.1's (R41, 5.1 ps).
 
-9 Not checked
-=============
+9 Release 1.0's layouts from release 1.0's own commit (R60)
+===========================================================
+
+A clone of commit d2f90fc, release 1.0, with its own empty build folder,
+ran ``make -j2 top-final head-final NUM_CORES=4`` in 3 min 38 s, exit 0.
+Its final DEFs hold 3,133 hold buffers in the partition and 7,083 in the
+top (instances named ``hold`` and a number), release 1.0's figures; the
+same count on R57's build of release 1.1 gives 878 and 2,469, release
+1.1's. Release 1.0's build was not compared file by file with R35's,
+whose files are gone, and its sign-off was not rerun.
+
+10 Not checked
+==============
 
 No run is numbered R50. The reports of R49 were lost with the machine
 that ran them, so R54's reports were compared with the figures that
-``runs/signoff.csv`` keeps, not with R49's reports. Release 1.0 was not
-rebuilt. The points of Section 0 of the README that are not checked or
+``runs/signoff.csv`` keeps, not with R49's reports. Release 1.0 was
+rebuilt to its layouts only (R60). The points of Section 0 of the README that are not checked or
 checked only in part hold for release 1.2 as well.

@@ -74,4 +74,5 @@ R56  536c885  engine    sign-off, release bars          +16.2     0         +8.9
 R57  50e6e70  engine    release 1.1 layouts rebuilt     \-        \-        \-           \-        \-   \-          release-1.2.rst
 R58  536c885  engine    abstract against flat           \-        \-        \-           \-        \-   \-          release-1.2.rst
 R59  f41c64c  engine    partition pin monitor, bench    \-        \-        \-           \-        \-   \-          mutants.rst
+R60  d2f90fc  engine    release 1.0 layouts rebuilt     \-        \-        \-           \-        \-   \-          release-1.2.rst
 ===  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
