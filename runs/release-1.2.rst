@@ -177,6 +177,7 @@ top final netlist and DEF (``6_final``)         byte for byte the same
 top final GDS (``6_final.gds``)                 same content by KLayout's layout comparison
 partition final DEF and netlist                 byte for byte the same
 partition final GDS                             same content by KLayout's layout comparison
+partition LEF and SS, TT, FF Liberty views      byte for byte the same
 ==============================================  ================================================
 
 The GDS files differ only in the time stamps of their headers. The
