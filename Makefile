@@ -14,7 +14,6 @@ BUILD   := build
 include tools/flow.mk
 -include flow/head.mk
 -include flow/top.mk
--include eco/eco1/eco1.mk
 
 # ----------------------------------------------------------------------------
 # The project's own checks
@@ -51,14 +50,13 @@ ci:
 	scripts/ci_steps.sh \
 	  "model|$(MAKE) model-selftest" \
 	  "function|signoff run signoff/tae_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function" \
-	  "eco1-function|$(MAKE) eco1-design && signoff run signoff/tae_top_eco1.toml --only design,bench -j $(CI_JOBS) --out build/signoff/ci_eco1" \
 	  "head-design|signoff run signoff/tae_head.toml --only lock,design --out build/signoff/ci_head_design" \
 	  "head-place|$(MAKE) head-check" \
 	  "head-equivalence|$(MAKE) head-equiv-placed" \
 	  "head-early|$(MAKE) head-early" \
 	  "top-place|$(MAKE) top-check" \
 	  "top-early|$(MAKE) top-early" \
-	  "floorplan|$(MAKE) top-floorplan-check floorplan-check eco1-floorplan-check" \
+	  "floorplan|$(MAKE) top-floorplan-check floorplan-check" \
 	  "floorplan-bad-input|$(MAKE) floorplan-check-bad"
 
 # ----------------------------------------------------------------------------
@@ -67,11 +65,10 @@ ci:
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff signoff-head signoff-top signoff-eco1 own-checks
+.PHONY: signoff signoff-head signoff-top own-checks
 
-# Release 1.2: the partition and ECO 1's top. signoff-top judges release
-# 1.1's top, the start of the ECO.
-signoff: signoff-head signoff-eco1 own-checks
+# Both levels of the 1,066.6 MHz speed grade
+signoff: signoff-head signoff-top own-checks
 
 signoff-head: head-final head-views
 	signoff run signoff/tae_head.toml -j $(SIGNOFF_JOBS)
@@ -79,12 +76,9 @@ signoff-head: head-final head-views
 signoff-top: signoff-head top-final
 	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS)
 
-signoff-eco1: signoff-head eco1-final eco1-synth eco1-design
-	signoff run signoff/tae_top_eco1.toml -j $(SIGNOFF_JOBS)
-
 # The project's own checks; every one runs even when one before it fails.
 # The peak and idle simulations of the power check run side by side.
-own-checks: head-final eco1-final
+own-checks: head-final top-final
 	scripts/ci_steps.sh \
 	  "scan-shift|$(MAKE) scan-shift" \
 	  "reset-xcheck|$(MAKE) reset-xcheck reset-xcheck-top" \
@@ -95,7 +89,7 @@ own-checks: head-final eco1-final
 	  "idle-power|$(MAKE) -j3 idle-power" \
 	  "ir-drop|$(MAKE) ir-drop" \
 	  "drop-maps|$(MAKE) drop-maps" \
-	  "floorplan|$(MAKE) top-floorplan-check floorplan-check eco1-floorplan-check"
+	  "floorplan|$(MAKE) top-floorplan-check floorplan-check"
 
 # ----------------------------------------------------------------------------
 # Floorplan pictures, drawn from the final DEFs of both levels
@@ -108,7 +102,7 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 # The pictures take the layout as it stands and never start a layout run.
 picture:
-	PICTURE_TOP_DEF=$(abspath $(RELEASE_TOP_FINAL)/tae_top.def) \
+	PICTURE_TOP_DEF=$(abspath $(TOP_FINAL)/tae_top.def) \
 	PICTURE_HEAD_DEF=$(abspath $(HEAD_FINAL)/tae_head.def) \
 	PICTURE_LEFS="$(abspath $(PICTURE_LEFS))" \
 	PICTURE_TOP_PNG=$(abspath doc/layout.png) \

@@ -9,7 +9,7 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1066.6 [get_ports clk]
+create_clock -name clk -period 937.5 [get_ports clk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]

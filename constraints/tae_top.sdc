@@ -9,7 +9,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk      -period 1066.6 [get_ports clk]
+create_clock -name clk      -period 937.5 [get_ports clk]
 create_clock -name ring_clk -period 10000  [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -55,8 +55,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The two clocks are asynchronous and every crossing goes through a
 # synchronizer in the register node. The bound of one core period keeps the
 # bits of a crossing word within one sample, and hold has no meaning there.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -67,7 +67,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # rst_n and ring_rst_n are asserted at any time and released through
 # synchronizers, so they are bounded to one period of their own domain and
 # have no hold check.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000  -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

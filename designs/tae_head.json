@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0666,
-      "target_ns": 1.0666
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     }
   ],
   "reset": {

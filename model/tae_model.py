@@ -105,6 +105,50 @@ def random_row(rng, mode, key_count, query_count, extreme=False, label=""):
 
 
 # ----------------------------------------------------------------------------
+# STATUS register
+# ----------------------------------------------------------------------------
+
+STATUS_BUSY       = 0x1
+STATUS_LOAD_ERROR = 0x2
+STATUS_BIAS_ERROR = 0x4
+STATUS_ERRORS     = STATUS_LOAD_ERROR | STATUS_BIAS_ERROR
+
+
+class Status:
+    """Framing error bits and their clear, one call per event in event order.
+
+    A clear written to STATUS waits in the ring domain, is taken by the next
+    settings copy (shadow load) and acts on the clk edge that captures that
+    copy. An error found on that edge stays set.
+    """
+
+    def __init__(self):
+        self.errors = 0
+        self.pending = 0
+        self.shadow = 0
+
+    def ring_write(self, value):
+        self.pending |= value & STATUS_ERRORS
+
+    def shadow_load(self):
+        self.shadow = self.pending
+        self.pending = 0
+
+    def core_edge(self, found=0, capture=False):
+        clear = self.shadow if capture else 0
+        self.errors = (self.errors & ~clear) | (found & STATUS_ERRORS)
+
+    def core_reset(self):
+        self.errors = 0
+
+    def ring_reset(self):
+        self.pending = 0
+
+    def read(self, busy=0):
+        return self.errors | (busy & STATUS_BUSY)
+
+
+# ----------------------------------------------------------------------------
 # Arithmetic
 # ----------------------------------------------------------------------------
 
@@ -474,6 +518,71 @@ def check_streams(checker, rng):
                            for number, (_, user, _) in enumerate(results)), "result tuser")
 
 
+def check_status_clear(checker):
+    def expect(status, value, case):
+        checker.expect(status.read() == value, f"STATUS {status.read():#06x} after {case}")
+
+    def with_errors(found=STATUS_ERRORS):
+        status = Status()
+        status.core_edge(found)
+        return status
+
+    for value, left in ((0x0002, 0x4), (0x0004, 0x2), (0x0006, 0x0), (0xFFF9, 0x6),
+                        (0xFFFB, 0x4), (0xFFFD, 0x2), (0x0001, 0x6)):
+        status = with_errors()
+        status.ring_write(value)
+        status.shadow_load()
+        status.core_edge(capture=True)
+        expect(status, left, f"a write of {value:#06x}")
+
+    status = with_errors()
+    status.ring_write(0x0002)
+    status.shadow_load()
+    status.core_edge(STATUS_LOAD_ERROR, capture=True)
+    expect(status, 0x6, "an error on the capture edge")
+
+    status = Status()
+    status.ring_write(0x0006)
+    status.shadow_load()
+    status.core_edge(capture=True)
+    status.core_edge(STATUS_LOAD_ERROR)
+    status.shadow_load()
+    status.core_edge(capture=True)
+    expect(status, 0x2, "a clear of 0 bits and a later settings copy")
+
+    status = with_errors()
+    status.ring_write(0x0002)
+    status.ring_write(0x0004)
+    status.shadow_load()
+    status.core_edge(capture=True)
+    status.core_edge(STATUS_LOAD_ERROR)
+    status.shadow_load()
+    status.core_edge(capture=True)
+    expect(status, 0x2, "two writes merged into one copy")
+
+    status = with_errors()
+    status.ring_write(0x0006)
+    status.core_reset()
+    status.shadow_load()
+    status.core_edge(capture=True)
+    status.core_edge(STATUS_BIAS_ERROR)
+    expect(status, 0x4, "a core reset with a clear in flight")
+
+    status = with_errors()
+    status.ring_write(0x0006)
+    status.ring_reset()
+    status.shadow_load()
+    status.core_edge(capture=True)
+    expect(status, 0x6, "a ring reset before the shadow load")
+
+    status = with_errors()
+    status.ring_write(0x0006)
+    status.shadow_load()
+    status.ring_reset()
+    status.core_edge(capture=True)
+    expect(status, 0x0, "a ring reset after the shadow load")
+
+
 def selftest():
     checker = Checker()
     rng = random.Random(7)
@@ -481,6 +590,7 @@ def selftest():
     check_against_float(checker, rng)
     check_segment_merge(checker, rng)
     check_streams(checker, rng)
+    check_status_clear(checker)
     print("selftest failed" if checker.failures else "selftest passed")
     return 1 if checker.failures else 0
 

@@ -13,7 +13,7 @@ RESET_BUILD    := build/reset_xcheck
 GATE_CELLS     := build/gate_cells/asap7_cells.v
 SRAM_MODEL     := tb/fakeram_256x128.v
 HEAD_FINAL_V   := build/tae_head/final/tae_head.v
-TOP_FINAL_V    := $(RELEASE_TOP_FINAL)/tae_top.v
+TOP_FINAL_V    := $(TOP_FINAL)/tae_top.v
 
 .PHONY: scan-shift scan-shift-head scan-shift-top scan-shift-bad \
         reset-xcheck reset-xcheck-rtl reset-xcheck-head reset-xcheck-top
@@ -65,8 +65,8 @@ scan-shift-bad: $(GATE_CELLS)
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-# The released RTL: release 1.1's with ECO 1's patch
-RESET_RTL := $(ECO1_SOURCES)
+# The released RTL
+RESET_RTL := $(TOP_SOURCES)
 
 # $(call reset_xcheck_run,FOLDER,SIMULATE,TOP,FILES)
 define reset_xcheck_run
@@ -83,7 +83,7 @@ reset-xcheck: reset-xcheck-rtl reset-xcheck-head
 
 # The clock gate wrapper instantiates the kit's cell, so the RTL run takes
 # the cell models too.
-reset-xcheck-rtl: $(GATE_CELLS) $(ECO1_SRC)/applied
+reset-xcheck-rtl: $(GATE_CELLS)
 	$(call reset_xcheck_run,$(RESET_BUILD)/rtl,simulate_rtl,reset_xcheck_tb,$(GATE_CELLS) $(SRAM_MODEL) $(RESET_RTL) scripts/reset_xcheck_tb.sv)
 
 reset-xcheck-head: $(GATE_CELLS)

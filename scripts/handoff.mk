@@ -14,10 +14,10 @@ HANDOFF_MODES   := func shift
 # Final databases of both levels
 # ----------------------------------------------------------------------------
 
-HANDOFF_TOP_ODB      ?= $(RELEASE_TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_GDS      ?= $(RELEASE_TOP_FINAL)/tae_top.gds
-HANDOFF_TOP_NETLIST  ?= $(RELEASE_TOP_FINAL)/tae_top.v
-HANDOFF_TOP_SPEF     ?= $(RELEASE_TOP_FINAL)/tae_top.spef
+HANDOFF_TOP_ODB      ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS      ?= $(TOP_FINAL)/tae_top.gds
+HANDOFF_TOP_NETLIST  ?= $(TOP_FINAL)/tae_top.v
+HANDOFF_TOP_SPEF     ?= $(TOP_FINAL)/tae_top.spef
 HANDOFF_HEAD_ODB     ?= $(HEAD_RESULTS)/6_final.odb
 HANDOFF_HEAD_GDS     ?= $(HEAD_FINAL)/tae_head.gds
 HANDOFF_HEAD_NETLIST ?= $(HEAD_FINAL)/tae_head.v

@@ -7,7 +7,7 @@
 
 module reset_xcheck_head_tb;
 
-  localparam real CLK_PERIOD   = 1.0666;
+  localparam real CLK_PERIOD   = 0.9375;
   localparam int  RESET_CYCLES = 8;
   localparam int  CHECK_CYCLES = 400;
 

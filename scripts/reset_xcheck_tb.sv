@@ -11,7 +11,7 @@ module reset_xcheck_tb;
   // Clocks and resets
   // --------------------------------------------------------------------------
 
-  localparam real CLK_PERIOD  = 1.0666;
+  localparam real CLK_PERIOD  = 0.9375;
   localparam real RING_PERIOD = 10.0;
   localparam int  CHECK_CYCLES = 400;
 

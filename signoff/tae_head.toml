@@ -70,9 +70,10 @@ model = ["tb/fakeram_256x128.v"]
 # Power window of the workload run
 # ----------------------------------------------------------------------------
 
-# Every key and value SRAM is read in the peak window, at 7 mW each
+# Every key and value SRAM is read in the peak window, at 8.0 mW each, the
+# read energy of the specification at the 1,066.6 MHz clock (speed grade)
 [power]
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
-macro_mw.fakeram_256x128 = 7.0
+macro_mw.fakeram_256x128 = 8.0

@@ -18,11 +18,11 @@ top_supply_layer = "M9"
 # Clocks
 # ----------------------------------------------------------------------------
 
-# 937.5 MHz, period rounded down
+# 1,066.6 MHz speed grade, one-eighth of 8,533 MT/s, period rounded down
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 1.0666
+period_ns      = 0.9375
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -95,8 +95,8 @@ reason = "request, acknowledge and change toggles of the settings handshake, one
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_node.shadow"]
-reason = "settings held in the ring domain from the request until the request falls, taken in the core domain when the synchronized acknowledge arrives"
+from   = ["u_reg_node.shadow", "u_reg_node.clear_shadow"]
+reason = "settings and framing error clears held in the ring domain from the request until the request falls, taken in the core domain when the synchronized acknowledge arrives"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,9 +109,10 @@ reason = "status levels, and the row count in Gray code, one two-stage synchroni
 
 # Four fill buffers are written in every cycle of the peak window and the
 # four read buffers are read in it, so every bias SRAM counts at the
-# specification's 7 mW, as the partition and the IR script count them
+# specification's 8.0 mW at the 1,066.6 MHz clock (speed grade), as the
+# partition and the IR script count them
 [power]
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
-macro_mw.fakeram_256x128 = 7.0
+macro_mw.fakeram_256x128 = 8.0

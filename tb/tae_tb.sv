@@ -1254,6 +1254,7 @@ module tae_tb;
   endtask
 
   `include "tae_tb_reset_cases.svh"
+  `include "tae_status_clear.svh"
 
   // ==========================================================================
   // Main sequence
@@ -1306,7 +1307,10 @@ module tae_tb;
         test_long_row();
       end
       "ring_reset": test_ring_reset();
-      "ring":       test_ring();
+      "ring": begin
+        test_ring();
+        test_status_clear();
+      end
       "gates":      test_gates();
       "workload":   test_workload();
       "vectors":    test_vectors();

@@ -26,7 +26,8 @@ module bias_ingress (
   output logic [3:0]   bias_tile_valid,
   input  logic [3:0]   bias_tile_done,
 
-  output logic         framing_error
+  output logic         framing_error,
+  input  logic         error_clear
 );
 
   localparam logic [1:0] TURN_IDLE  = 2'd0;
@@ -185,9 +186,8 @@ module bias_ingress (
       key_index     <= 8'd0;
       framing_error <= 1'b0;
     end else begin
-      if (pop) begin
-        framing_error <= framing_error | beat_error;
-      end
+      // A clear takes the bit as it was; an error on the same edge stays.
+      framing_error <= (framing_error & ~error_clear) | (pop & beat_error);
 
       if (pop_header) begin
         row_active  <= 1'b1;

@@ -29,7 +29,8 @@ module load_ingress (
   output logic [15:0]       row_query_count_m1,
   input  logic              row_room,
 
-  output logic              framing_error
+  output logic              framing_error,
+  input  logic              error_clear
 );
 
   localparam logic [2:0] KIND_HEADER = 3'd0;
@@ -267,13 +268,16 @@ module load_ingress (
     if (!rst_n) begin
       beats_left    <= 19'd0;
       framing_error <= 1'b0;
-    end else if (check_valid) begin
-      if (check_header) begin
-        beats_left <= {row_length, 2'b00};
-      end else if (beats_left != 19'd0) begin
-        beats_left <= beats_left - 19'd1;
+    end else begin
+      if (check_valid) begin
+        if (check_header) begin
+          beats_left <= {row_length, 2'b00};
+        end else if (beats_left != 19'd0) begin
+          beats_left <= beats_left - 19'd1;
+        end
       end
-      framing_error <= framing_error | beat_error;
+      // A clear takes the bit as it was; an error on the same edge stays.
+      framing_error <= (framing_error & ~error_clear) | (check_valid & beat_error);
     end
   end
 

@@ -18,7 +18,9 @@ module reg_node (
   input  logic        busy,
   input  logic        load_framing_error,
   input  logic        bias_framing_error,
-  input  logic [15:0] rows_completed
+  input  logic [15:0] rows_completed,
+  output logic        load_error_clear,
+  output logic        bias_error_clear
 );
 
   localparam logic [7:0]  ADDRESS_ID          = 8'h00;
@@ -80,6 +82,8 @@ module reg_node (
   logic [7:0]  command_address;
   logic        register_write;
   logic        settings_write;
+  logic        status_write;
+  logic [1:0]  clear_write;
 
   always_comb begin
     case (command_address)
@@ -98,6 +102,11 @@ module reg_node (
                         & ((command_address == ADDRESS_CONTROL)
                         | (command_address == ADDRESS_SCORE_SCALE)
                         | (command_address == ADDRESS_BIAS_SCALE));
+
+  // A write to STATUS clears each framing error bit written as 1 (ECO 1).
+  // The other bits of the data word are ignored.
+  assign status_write = register_write & (command_address == ADDRESS_STATUS);
+  assign clear_write  = {2{status_write}} & ring_in[2:1];
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -178,6 +187,8 @@ module reg_node (
   logic        changed;
   logic        shadow_load;
   logic [24:0] shadow;
+  logic [1:0]  clear_pending;
+  logic [1:0]  clear_shadow;
   logic        request_core;
 
   tae_sync u_request_sync (
@@ -191,19 +202,26 @@ module reg_node (
   // keeps the settings that it holds.
   assign shadow_load = request_ring & ~acknowledge;
 
+  // A clear waits in clear_pending until a shadow load takes it, and the
+  // load empties it, so that each clear crosses in one handshake only. A
+  // clear written on the edge of a load waits for the next handshake. A
+  // ring reset drops a clear that no load has taken.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      acknowledge <= 1'b0;
-      changed     <= 1'b0;
+      acknowledge   <= 1'b0;
+      changed       <= 1'b0;
+      clear_pending <= 2'b00;
     end else begin
-      acknowledge <= request_ring;
-      changed     <= (changed & ~shadow_load) | settings_write;
+      acknowledge   <= request_ring;
+      changed       <= (changed & ~shadow_load) | settings_write | (|clear_write);
+      clear_pending <= (clear_pending & ~{2{shadow_load}}) | clear_write;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (shadow_load) begin
-      shadow <= {control_gate, control_bias_scale, control_score_scale};
+      shadow       <= {control_gate, control_bias_scale, control_score_scale};
+      clear_shadow <= clear_pending;
     end
   end
 
@@ -255,6 +273,10 @@ module reg_node (
       {gate_enable, bias_scale, score_scale} <= shadow;
     end
   end
+
+  // The clears of the captured shadow act on the capture edge alone.
+  assign load_error_clear = capture & clear_shadow[0];
+  assign bias_error_clear = capture & clear_shadow[1];
 
   // --------------------------------------------------------------------------
   // Status registers, core side

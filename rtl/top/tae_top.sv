@@ -89,6 +89,8 @@ module tae_top (
   logic [7:0]  bias_scale;
   logic        load_framing_error;
   logic        bias_framing_error;
+  logic        load_error_clear;
+  logic        bias_error_clear;
   logic [15:0] rows_completed;
   logic        merge_busy;
   logic [3:0]  head_busy;
@@ -107,7 +109,9 @@ module tae_top (
     .busy               ((|head_busy) | merge_busy),
     .load_framing_error (load_framing_error),
     .bias_framing_error (bias_framing_error),
-    .rows_completed     (rows_completed)
+    .rows_completed     (rows_completed),
+    .load_error_clear   (load_error_clear),
+    .bias_error_clear   (bias_error_clear)
   );
 
   // --------------------------------------------------------------------------
@@ -143,7 +147,8 @@ module tae_top (
     .row_push           (row_push),
     .row_query_count_m1 (row_query_count_m1),
     .row_room           (row_room),
-    .framing_error      (load_framing_error)
+    .framing_error      (load_framing_error),
+    .error_clear        (load_error_clear)
   );
 
   // --------------------------------------------------------------------------
@@ -179,7 +184,8 @@ module tae_top (
     .read_select     (bias_read_select),
     .bias_tile_valid (bias_tile_valid),
     .bias_tile_done  (bias_tile_done),
-    .framing_error   (bias_framing_error)
+    .framing_error   (bias_framing_error),
+    .error_clear     (bias_error_clear)
   );
 
   bias_store u_bias_store (
