@@ -11,6 +11,7 @@ module reg_node (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        settings_valid,
   output logic        gate_enable,
   output logic [15:0] score_scale,
@@ -268,10 +269,21 @@ module reg_node (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      {gate_enable, bias_scale, score_scale} <= shadow;
-    end
+  // The settings registers take the shadow on a clock gated by the capture,
+  // so that their data inputs carry the crossing alone. Hold delay that scan
+  // shift needs on the crossing then stays off the capture enable, which
+  // drives one gate in place of 25 register enables.
+  logic settings_clk;
+
+  tae_clock_gate u_settings_clock_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    {gate_enable, bias_scale, score_scale} <= shadow;
   end
 
   // The clears of the captured shadow act on the capture edge alone.

@@ -134,12 +134,22 @@ module result_merge (
     end
   end
 
-  always_ff @(posedge merge_clk) begin
-    if (out_free & next_valid) begin
-      out_data <= next_data;
-    end else if (out_free & capture_valid) begin
-      out_data <= capture_data;
-    end
+  // The output word has a gate of its own, so that m_res_tready reaches one
+  // gate enable and none of the 128 data selects.
+  logic out_clock_enable;
+  logic out_clk;
+
+  assign out_clock_enable = out_free & (next_valid | capture_valid);
+
+  tae_clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (out_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= next_valid ? next_data : capture_data;
   end
 
   // The side-band bits drive m_res_tlast and m_res_tuser, so they sit on

@@ -102,6 +102,7 @@ module tae_top (
     .ring_out           (ring_out),
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en_retimed),
     .settings_valid     (settings_valid),
     .gate_enable        (gate_enable),
     .score_scale        (score_scale),
