@@ -35,12 +35,11 @@ sdc  = ["constraints/tae_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The specification budgets the scan ports only in shift. In function mode
-# the chains carry no data: their inputs are timed against clk with 50 ps
-# outside, and their outputs with the load stream's budget.
+# the chains carry no data: their inputs are static with a bound of one
+# core period, and their outputs keep the load stream's budget.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
+name      = ["scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.05]
 output_ns = [0.0, 0.43]
 
 # ----------------------------------------------------------------------------
