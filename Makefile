@@ -65,16 +65,19 @@ ci:
 
 SIGNOFF_JOBS ?= 4
 
+# Extra options of the sign-off runs, such as --release or --record
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-head signoff-top own-checks
 
 # Both levels of the 1,066.6 MHz speed grade
 signoff: signoff-head signoff-top own-checks
 
 signoff-head: head-final head-views
-	signoff run signoff/tae_head.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tae_head.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-head top-final
-	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks; every one runs even when one before it fails.
 # The peak and idle simulations of the power check run side by side.

@@ -132,7 +132,7 @@ head-early: $(HEAD_RESULTS)/3_place.def
 # ----------------------------------------------------------------------------
 
 $(HEAD_STAMPS)/cts: FORCE
-	$(call content_stamp,$@,$(HEAD_CONFIG) $(HEAD_SDC) flow/tae_head/post_cts.tcl flow/common/scan_restitch.tcl,)
+	$(call content_stamp,$@,$(HEAD_CONFIG) $(HEAD_SDC) $(HEAD_SHIFT_SDC) flow/tae_head/post_cts.tcl flow/common/scan_restitch.tcl,)
 
 $(HEAD_RESULTS)/4_cts.odb: $(HEAD_RESULTS)/3_place.odb $(HEAD_STAMPS)/cts
 	$(HEAD_FLOW_MAKE) do-cts
@@ -143,8 +143,30 @@ $(HEAD_RESULTS)/5_1_grt.odb: $(HEAD_RESULTS)/4_cts.odb
 
 head-grt: $(HEAD_RESULTS)/5_1_grt.odb
 
-$(HEAD_RESULTS)/5_route.odb: $(HEAD_RESULTS)/4_cts.odb
-	$(HEAD_FLOW_MAKE) do-route
+$(HEAD_RESULTS)/5_3_fillcell.odb: $(HEAD_RESULTS)/4_cts.odb
+	$(HEAD_FLOW_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database, a stage of its own. Its margins are
+# the grade's targets at sign-off with 5 ps for the extraction's spread.
+HEAD_ECO_SETUP_MARGIN := 15
+HEAD_ECO_HOLD_MARGIN  := 10
+ECO_DELAY_CELL        := HB1xp67_ASAP7_75t_R
+
+$(HEAD_STAMPS)/eco: FORCE
+	$(call content_stamp,$@,flow/common/eco_timing.tcl $(HEAD_SDC),$(HEAD_ECO_SETUP_MARGIN) $(HEAD_ECO_HOLD_MARGIN) $(ECO_DELAY_CELL))
+
+$(HEAD_RESULTS)/5_4_eco.odb: $(HEAD_RESULTS)/5_3_fillcell.odb $(HEAD_STAMPS)/eco
+	$(HEAD_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_START_ODB=$(HEAD_RESULTS)/5_3_fillcell.odb ECO_SDC=$(abspath $(HEAD_SDC)) \
+	    ECO_SETUP_MARGIN=$(HEAD_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HEAD_ECO_HOLD_MARGIN) \
+	    ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_RESULT_ODB=$@.new \
+	    > $(HEAD_BUILD)/eco_timing.log 2>&1 || { tail -30 $(HEAD_BUILD)/eco_timing.log; exit 1; }
+	@grep '^ECO timing' $(HEAD_BUILD)/eco_timing.log
+	mv $@.new $@
+
+$(HEAD_RESULTS)/5_route.odb: $(HEAD_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(HEAD_FLOW_MAKE) do-5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Final layout and the views for the top

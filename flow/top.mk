@@ -46,7 +46,7 @@ TOP_FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-eco top-final \
         top-bumps top-floorplan-check floorplan-check floorplan-check-bad top-clean
 
 top-synth:           $(TOP_NETLIST)
@@ -56,6 +56,7 @@ top-check:           $(TOP_CHECKS)/pass
 top-cts:             $(TOP_RESULTS)/4_cts.odb
 top-grt:             $(TOP_RESULTS)/5_1_grt.odb
 top-route:           $(TOP_RESULTS)/5_route.odb
+top-eco:             $(TOP_RESULTS)/5_4_eco.odb
 top-final:           $(TOP_FINAL)/tae_top.def $(TOP_FINAL)/tae_top.gds $(TOP_FINAL)/tae_top.v \
                      $(TOP_FINAL)/tae_top.spef
 top-bumps:           $(TOP_BUILD)/power_sources.toml
@@ -162,8 +163,34 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_FLOW_MAKE) do-grt
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/tae_top/shift_hold.tcl) RUN_LOG_NAME_STEM=5_1_grt_shift
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database, a stage of its own. Its margins are
+# the grade's targets at sign-off with 5 ps for the extraction's spread,
+# and on hold 6 ps more for the shift mode's later input reference (R84).
+TOP_ECO_SETUP_MARGIN := 15
+TOP_ECO_HOLD_MARGIN  := 16
+
+$(TOP_STAMPS)/eco: FORCE
+	$(call content_stamp,$@,flow/common/eco_timing.tcl $(TOP_SDC),$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(ECO_DELAY_CELL))
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_START_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_SDC=$(abspath $(TOP_SDC)) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_RESULT_ODB=$@.new \
+	    > $(TOP_BUILD)/eco_timing.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_timing.log; exit 1; }
+	@grep '^ECO timing' $(TOP_BUILD)/eco_timing.log
+	mv $@.new $@
+
+# TOP_ECO=0 takes the routed database without the ECO, to compare.
+TOP_ECO ?= 1
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP_RESULTS)/5_4_eco.odb,$(TOP_RESULTS)/5_3_fillcell.odb)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_ROUTED)
+	cp $< $@
+	$(TOP_FLOW_MAKE) do-5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Final layout, with the partitions' GDS merged in

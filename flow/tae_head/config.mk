@@ -21,6 +21,7 @@ export SDC_FILE            = $(PROJECT_ROOT)/constraints/tae_head.sdc
 # The stock flow unsets SDC_FILE after the tree, where post_cts.tcl reads
 # the constraints again.
 export HEAD_SDC_FILE       = $(SDC_FILE)
+export HEAD_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/tae_head_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -78,9 +79,11 @@ export POST_GLOBAL_PLACE_TCL = $(HEAD_FLOW)/post_global_place.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# ps. Hold in the partition reads a few ps worse at the top than alone.
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 5
+# ps. The speed grade's targets at both levels are 10 ps of setup at SS
+# and 5 ps of hold at FF. Hold in the partition reads a few ps worse at the
+# top than alone, so the hold margin is 12 ps.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
 
 # ----------------------------------------------------------------------------
 # Clock tree

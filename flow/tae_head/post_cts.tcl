@@ -58,10 +58,13 @@ source $::env(COMMON_FLOW)/scan_restitch.tcl
 # The port delays count from the registers' mean clock arrival, which
 # exists only once the tree is built, so the SDC is read again here and the
 # stock repair after the tree is skipped. SDC_FILE is unset in this step.
+# The wires are estimated first, since the budgets take as reference the
+# register nearest the mean clock arrival with the wires in, as sign-off
+# does.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(HEAD_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 
 # The kit's delay cells give a link its hold delay in one cell where
 # buffers stand two or three deep. The platform bars them only with the
@@ -69,6 +72,18 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper
+
+# The scan enable input is timed in shift alone, against the scan clock's
+# own budgets, so hold is repaired once more with the shift mode in view.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
+read_sdc $::env(HEAD_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 detailed_placement
 check_placement -verbose

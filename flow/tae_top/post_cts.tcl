@@ -98,21 +98,30 @@ dict for {name root_name} $::tae_sram_clocks {
 # The port delays count from the registers' mean clock arrival, which
 # exists only once the tree is built, so the SDC is read again here and the
 # stock repair after the tree is skipped. SDC_FILE is unset in this step.
+# The wires are estimated first, since the budgets take as reference the
+# register nearest the mean clock arrival with the wires in, as sign-off
+# does.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port registers clocked early
 # ----------------------------------------------------------------------------
 
-# Sign-off holds every register on a port path within 53 ps of their mean
-# clock arrival. The tree clocks the bias ingress's input registers in the
-# middle of the spine about 55 ps after that mean, and the load ingress's
-# registers behind their gates well before it. The port registers of each
-# leaf that arrive more than 15 ps before the mean get a buffer of their
-# own after that leaf, which raises the mean toward the late ones.
+# Sign-off holds every register on a port path within 5% of the period
+# (46.9 ps) of their mean clock arrival. The tree clocks the bias ingress's
+# input registers in the middle of the spine about 60 ps after that mean,
+# and the load ingress's registers behind their gates well before it. The
+# port registers of each leaf that arrive more than 15 ps before the mean
+# get a buffer of their own after that leaf, which raises the mean toward
+# the late ones. A leaf whose port registers still arrive more than 25 ps
+# after the mean then has its leaf buffer and the one above it made the
+# strongest tree buffer, or its leaf fed one level higher in the tree,
+# wherever that leaves fewer port registers more than 30 ps from the mean,
+# in up to three passes. The 17 ps left to the limit cover the routed
+# clock wires, which moved the late registers by up to 15 ps (R90).
 proc clk_arrival {pin} {
     set names {}
     foreach clock [get_property $pin clocks] {
@@ -153,6 +162,18 @@ proc port_arrivals {} {
     return $arrivals
 }
 
+# Port registers more than 30 ps from the mean
+proc outside {arrivals} {
+    lassign [spread $arrivals] mean early late
+    set count 0
+    dict for {name arrival} $arrivals {
+        if {abs($arrival - $mean) > 30.0} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc spread {arrivals} {
     set sum 0.0
     dict for {name arrival} $arrivals {
@@ -173,13 +194,13 @@ lassign [spread $port_arrival] mean early late
 puts [format "Port registers: %d on clk, mean %.1f ps, %+.1f to %+.1f ps about it" \
     [dict size $port_arrival] $mean $early $late]
 
+set buffered 0
 set early_leaves {}
 dict for {name arrival} $port_arrival {
     if {$arrival < $mean - 15.0} {
         dict lappend early_leaves [[[$block findInst $name] findITerm CLK] getNet] $name
     }
 }
-set buffered 0
 dict for {leaf names} $early_leaves {
     set pins {}
     set sum_x 0
@@ -196,6 +217,120 @@ dict for {leaf names} $early_leaves {
         -buffer_name port_clock_$buffered -net_name port_clock_$buffered
     incr buffered
 }
+estimate_parasitics -placement
+set port_arrival [port_arrivals]
+lassign [spread $port_arrival] mean early late
+
+# The buffer that drives a clock buffer's input, or NULL
+proc upper_driver {buffer} {
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                return $driver
+            }
+        }
+    }
+    return NULL
+}
+
+# Input net of a clock buffer's driver, if that driver is a buffer too
+proc upper_net {buffer} {
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+        return NULL
+    }
+    set net [$input getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                return [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+set lifted 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set late_leaves {}
+    dict for {name arrival} $port_arrival {
+        if {$arrival > $mean + 25.0} {
+            set leaf [[[$block findInst $name] findITerm CLK] getNet]
+            if {[lsearch -exact $late_leaves $leaf] < 0} {
+                lappend late_leaves $leaf
+            }
+        }
+    }
+    set pass_lifted 0
+    foreach leaf $late_leaves {
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        # The leaf's driver and the one above it first take the strongest
+        # tree buffer, where that leaves fewer port registers outside.
+        foreach buffer [list $driver [upper_driver $driver]] {
+            if {$buffer eq "NULL" || [[$buffer getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
+                continue
+            }
+            set old_master [[$buffer getMaster] getName]
+            set old_outside [outside $port_arrival]
+            replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */BUFx16f_ASAP7_75t_SL] 0]
+            estimate_parasitics -placement
+            set port_arrival [port_arrivals]
+            lassign [spread $port_arrival] mean early late
+            if {[outside $port_arrival] >= $old_outside} {
+                replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$old_master] 0]
+                estimate_parasitics -placement
+                set port_arrival [port_arrivals]
+                lassign [spread $port_arrival] mean early late
+            } else {
+                incr lifted
+                incr pass_lifted
+                puts "Port registers: [$buffer getName] from $old_master to BUFx16f_ASAP7_75t_SL"
+            }
+        }
+        set upper [upper_net $driver]
+        if {$upper eq "NULL"} {
+            continue
+        }
+        set input [$driver findITerm A]
+        set old_net [$input getNet]
+        set old_outside [outside $port_arrival]
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+        set port_arrival [port_arrivals]
+        lassign [spread $port_arrival] mean early late
+        if {[outside $port_arrival] >= $old_outside} {
+            $input disconnect
+            $input connect $old_net
+            estimate_parasitics -placement
+            set port_arrival [port_arrivals]
+            lassign [spread $port_arrival] mean early late
+        } else {
+            incr lifted
+            incr pass_lifted
+            puts "Port registers: [$driver getName] fed from [$upper getName]"
+        }
+    }
+    if {$pass_lifted == 0} {
+        break
+    }
+}
+puts "Port registers: $lifted changes to late leaves"
+
 estimate_parasitics -placement
 
 lassign [spread [port_arrivals]] mean early late

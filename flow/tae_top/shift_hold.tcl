@@ -20,16 +20,19 @@ set ::clock_tree_built 1
 # Modes
 # ----------------------------------------------------------------------------
 
-# The function mode takes the constraints as the flow wrote them, with the
-# port delays already placed by the registers' clock arrival. The shift
-# mode's scenes are made before its constraints are read, which place them.
+# Each mode reads the committed constraints once the wires are estimated,
+# so that its port budgets take as reference the register nearest the mean
+# clock arrival with the wires in, as sign-off does. The shift mode's
+# scenes are made before its constraints are read.
 set_mode func
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -global_routing
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
