@@ -109,3 +109,15 @@ vt-share: $(FLAT_TOP_NETLIST) $(FLAT_HEAD_NETLIST)
 	@mkdir -p $(FLAT_BUILD)
 	@tclsh scripts/vt_share.tcl $(FLAT_TOP_NETLIST) $(FLAT_HEAD_NETLIST) | tee $(FLAT_BUILD)/vt_share.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Failing setup endpoints by class, flat at SS in function mode
+# ----------------------------------------------------------------------------
+
+.PHONY: path-classes
+
+path-classes: $(FLAT_INPUTS) $(FLAT_SDC_func) scripts/path_classes.tcl scripts/path_classes.py
+	@mkdir -p $(FLAT_BUILD)
+	@$(call flat_session,func,slow,scripts/path_classes.tcl,PATH_CLASSES_OUT=$(FLAT_BUILD)/path_classes.tsv) \
+	    > $(FLAT_BUILD)/path_classes.log 2>&1 || { tail -5 $(FLAT_BUILD)/path_classes.log; exit 1; }
+	@$(PYTHON) scripts/path_classes.py $(FLAT_BUILD)/path_classes.tsv $(FLAT_BUILD)/path_classes.txt

@@ -53,10 +53,15 @@
   // other pair of time steps orders them. The time is a ring edge (or a
   // whole number of ring periods after one), so the check is that the ring
   // edge and the nearest clk edge lie at least EDGE_APART_PS apart, one step
-  // of the bench's time precision. It holds at the bench's 1.0666 ns and at
-  // 0.9375 ns: their half periods round to an odd number of ps, so every
-  // clk rising edge falls on an odd ps, and every ring edge on an even one.
-  // A case whose edge fails it is counted as a failure of this run.
+  // of the bench's time precision. clk_period_ns is the period measured
+  // between the last two clk edges, so the grid is the one that the clock
+  // really runs on (1.066 ns at the bench's default of 1.0666 ns, whose
+  // halves round to 533 ps). The condition holds at 1.0666 ns and at 0.9375
+  // ns: their half periods round to an odd number of ps, so every clk
+  // rising edge falls on an odd ps, and every ring edge on an even one. It
+  // suffices in zero-delay runs, RTL and netlists alike; with cell delays
+  // the edges would need the flops' clock-to-output apart as well. A case
+  // whose edge fails it is counted as a failure of this run.
   localparam longint EDGE_APART_PS = 1;
 
   function automatic longint edge_after(realtime time_ns, int count);
