@@ -168,3 +168,52 @@ R-35   Wording: "stays set" for a bit that was 0,      minor      Reworded in Se
 R-36   ``ring_out`` idle words from the synchronous    minor      No change: ``ring_out`` is gated by the ring    ``test=ring_reset``
        reset's first edge only                                    reset directly, as Section 6.2 states
 =====  ==============================================  =========  ==============================================  ====================================
+
+The findings of the fifth review, on the 1,066.6 MHz speed grade
+(specification, Sections 3.3 to 3.5, 5 and 6, and the edge count of the
+testbench's STATUS clear run), are listed below. The reviewer was given
+the requirements and those sections only, and worked a port path at the
+new period, the boundary latencies, the idle and IR budgets, the two new
+clock gates and the static scan inputs through them. None was a fault of
+the RTL; several were statements that the text gave wrongly or left open.
+
+=====  ==============================================  =========  ==============================================  ====================================
+Row    Failing case                                    Severity   Fix                                             Cover
+=====  ==============================================  =========  ==============================================  ====================================
+R-37   Section 5.1 counted the port budgets from the   major      Section 5.1 states that sign-off counts from    sign-off ``clocks`` (port skew),
+       mean register arrival and, in the next lines,              the mean arrival, what the chip's tree must     ``make clock-levels``
+       from the ``clk`` pin                                       then balance, and the 250 ps insertion as the
+                                                                  requirements' pending item
+R-38   The edge count took the nominal period, where   moderate   The comment states that ``clk_period_ns`` is    ``test=ring`` at 0.9375 and 1.0666
+       the clock runs at 1.066 ns                                 measured between the last two edges, which it   ns (bench); bad input 0.952 ns
+                                                                  is in the testbench
+R-39   One time step apart suffices only without       moderate   Stated in the check's comment and in Section    bench netlist runs (sign-off
+       cell delays                                                6.7; the bench's netlist runs are zero-delay    ``gatesim``), zero-delay
+R-40   The ECO rechecked hold in function mode only    moderate   Both modes in one session gave the function     sign-off ``slack`` in shift at FF
+                                                                  scenes the shift clocks (R85, R87); the top's
+                                                                  hold margin covers the shift reference's 6 ps
+                                                                  (Section 6.5), and sign-off times both modes
+R-41   Partition closure cited a post-tree figure and  moderate   Section 6.2 cites the routed run (R62) and the  release run (README), sign-off
+       one run number for two runs                                release run's figures; SRAM paths named as
+                                                                  estimates
+R-42   The idle share was assumed, not measured        moderate   Section 6.3 states that ``make idle-power``     ``make idle-power`` at 0.9375 ns
+                                                                  measures it at TT from the workload run at
+                                                                  0.9375 ns; SS leakage is outside that figure
+R-43   Reset and four-state behaviour of the two new   moderate   Section 3.4 states that neither register        ``make reset-xcheck`` (RTL and
+       gates were not stated                                      group has a reset, as before, and names the     both netlists)
+                                                                  four-state reset check
+R-44   The output word's old and new enables were not  moderate   Section 3.4 gives both enables and every        bench, all runs (``m_res`` beats
+       compared, nor what ``m_res_tready`` reaches                register that ``m_res_tready`` reaches          checked by the scoreboard)
+R-45   The gates' own enable and clock timing was not  moderate   Sign-off times the enables as gating checks     sign-off ``slack`` (gating) and
+       budgeted                                                   and the output word's clock within the port     ``clocks`` (port skew)
+                                                                  skew window; hold cells counted by class
+R-46   "Scan inputs" could mean every scan input pin,  moderate   Section 3.3 names the 20 ports, the exact       ``exceptions`` of sign-off,
+       and only the top's enable was asserted                     constraint, and the partitions' own retiming    assertion ``function_mode_no_shift``
+                                                                  with ``scan_mode``                              (bad input R70)
+R-47   Crossing bounds and MTBF at the new period      minor      Section 6.7: the bounds are one core period;    sign-off ``crossings``
+                                                                  MTBF not computed
+R-48   IR figures named no level or rail               minor      Section 6.4 names engine VDD and VSS; the       ``make ir-drop``, sign-off ``ir``
+                                                                  README gives both levels and modes
+R-49   The row period's clock was not stated           minor      Section 6.5: 132,110 cycles at 0.9375 ns        sign-off ``bench`` (workload)
+R-50   Release or ECO was not stated                   minor      Section 6.5: release 2.0, built from the RTL    README, release section
+=====  ==============================================  =========  ==============================================  ====================================

@@ -10,8 +10,8 @@ Ionian-TAE specification
 1 Design
 ========
 
-The RTL is frozen at commit 207f7d3. A later change of the RTL needs a
-reason from a report, a review or a failing test.
+A change of the RTL needs a reason from a report, a review or a failing
+test. The changes of the 1,066.6 MHz speed grade are listed in Section 6.
 
 Ionian-TAE is the triangle attention engine of a protein-structure
 accelerator. It computes gated triangle attention over one row of a pair
@@ -25,8 +25,9 @@ The engine is one top level, ``tae_top``, with four instances
 (``u_head0`` to ``u_head3``) of one hardened partition, ``tae_head``. Each
 partition computes one head. The top holds the bias tile buffers, fans the
 load stream out to the partitions, merges the head outputs and hosts the
-register ring node. The engine is built in ASAP7 for 937.5 MHz at the slow
-corner (SS, 0.63 V, 100 C).
+register ring node. The engine is built in ASAP7 for 1,066.6 MHz at the
+slow corner (SS, 0.63 V, 100 C), the speed grade of Section 6. Release 1.2
+and earlier were built for 937.5 MHz.
 
 The sizes are listed below. The first estimate was corrected to the
 first synthesis at full size, in which the enabled registers (a flop and
@@ -316,12 +317,12 @@ Unit                Function
 ----------
 
 The engine has three asynchronous clock groups. The core clock is one
-eighth of the 7,500 MT/s LPDDR5X rate.
+eighth of the 8,533 MT/s LPDDR5X rate (Section 6.1).
 
 ==================  ============  ==========  ========  ======================
 Clock               Port          Period      Mode      Registers
 ==================  ============  ==========  ========  ======================
-``clk``             ``clk``       1.0666 ns   func      datapath, top and heads
+``clk``             ``clk``       0.9375 ns   func      datapath, top and heads
 ``ring_clk``        ``ring_clk``  10 ns       func      register ring node
 ``scan_clk_top``    own port      10 ns, 0    shift     every top register
 ``scan_clk_h0..3``  own ports     10 ns, 2,   shift     partitions 0 to 3
@@ -363,6 +364,17 @@ group's own clock, and each retiming register takes ``scan_en`` AND
 from it is timed there. The SRAM chip enables are forced low while ``scan_mode``
 is 1, and every clock gate takes the group's retimed ``scan_en`` on its
 test enable.
+
+In function mode no scan flop selects its scan input, so the 20 scan
+input ports are static there. The function mode's constraints bound the
+paths from these ports to one core period (``set_max_delay 937.5
+-ignore_clock_latency``) with no hold check. Every other scan link, those
+that cross groups included, keeps its checks in both modes. The assertion
+``function_mode_no_shift`` checks in every bench run that the top's
+retimed enable is 0 once ``scan_mode`` has been 0 for one edge. Each
+partition retimes that enable again with ``scan_mode`` in the same form,
+so its own enable is 0 one edge later. The hold delay that shift needs on
+the scan inputs then costs no slack in function mode (Section 6.2).
 
 3.4 Clock gating
 ----------------
@@ -439,6 +451,21 @@ beat arriving, only the bias FIFO entry at the write pointer of these
 gates opens, on every cycle that bias ready is high. Results held back by
 ``m_res_tready`` keep the merge's gate open until they leave.
 
+Two gates came with the speed grade (Section 6.2). The result stream's
+output word used to load on the merge's gate under the enables ``out_free
+& next_valid`` (from the next slot) and ``out_free & capture_valid`` (from
+the capture register). It now loads on a gate of its own enabled by
+``out_free & (next_valid | capture_valid)``, and takes the next slot's beat
+when ``next_valid`` is 1, so it loads the same value on the same edges.
+``m_res_tready`` now reaches that gate's enable, the free-running valid,
+``tlast`` and ``tuser`` registers, and the row counter one cycle behind the
+port, and none of the 128 data selects. The settings registers of the
+register node load on a gate enabled by the capture of Section 3.5, on the
+edges on which their enable used to select the shadow. Neither group of
+registers has a reset, before or now. Each gate's test enable is the top's
+retimed scan enable, as for the other gates, and the four-state reset
+check (``make reset-xcheck``) covers both gates from reset.
+
 3.5 Settings and status crossing
 --------------------------------
 
@@ -463,7 +490,8 @@ is needed (after a core reset) or ``changed`` is seen, and the previous
 acknowledge has fallen. The ring domain loads the shadow and raises
 ``acknowledge`` on the edge after it sees the request. The core captures
 the shadow on the edge on which it sees the acknowledge and drops the
-request on the same edge. The ring domain drops ``acknowledge`` on the
+request on the same edge. The settings registers load on a clock gated by
+that capture, so that their data pins carry the crossing alone. The ring domain drops ``acknowledge`` on the
 edge after it sees the request fall, and the core may request again once
 it sees the acknowledge low. At the nominal clocks, with the write on ring
 edge ``E0``, the load falls on ``E3``, the capture on the third or fourth
@@ -549,18 +577,23 @@ Ports               Input delay  Output delay  Clock
 every port, shift   4.0 ns       4.0 ns        the group's scan clock
 ==================  ===========  ============  =====================
 
-The budgets are met only if the clock reaches the port registers early.
-For ``s_bias_tready``, 1066.6 - 580 - 30 = 456 ps remain for the clock
-insertion delay, the register, the reset gate and the port buffer. The
-registers at the top's stream ports are therefore clocked from a branch of
-the top's tree near the ``clk`` port, not balanced to the partitions, with
-an insertion delay of at most 250 ps at SS. That leaves about 200 ps for
-the register and the port logic. The integration notes give the measured
-insertion delay.
+Sign-off times the budgets from the port registers' mean clock arrival,
+so the insertion delay of the top's tree does not enter them there. The
+chip's tree must then deliver ``clk`` to the engine's port registers at
+the same time as to the logic on the other side of each stream. Counted
+from the ``clk`` pin instead, the budgets are met only if the clock
+reaches the port registers early. For ``s_bias_tready``, 937.5 - 580 - 30
+= 327 ps remain for the clock insertion delay, the register, the reset
+gate and the port buffer. The requirements therefore ask for an insertion
+delay of at most 250 ps at SS at the stream port registers, which leaves
+77 ps for the register and the port logic. The engine does not meet that
+insertion delay (``signoff/pending``), and the integration notes give the
+measured figure.
 
 Every partition port is registered on the partition's side. The partition
-budgets leave at least 60% of the period to the top's wires on the load and
-bias paths, so a partition input or output may use at most 40% (427 ps)
+budgets give 640 ps of the period to the top's wires on the load and bias
+paths, as in release 1.2, so that the top's side of the boundary keeps
+its length. A partition input or output may use 937.5 - 640 - 30 = 267 ps
 inside the partition.
 
 5.2 IR drop
@@ -570,5 +603,154 @@ The static drop limit is 3% per rail at 1.25 times peak power, in function
 and in shift. Sign-off measures each level at the power of the workload
 window in which four heads compute while the next bias tile fills. The
 limit at that power is 3% / 1.25 = 2.4%, shared as 0.5% inside a partition
-and 1.9% in the top's grid, because the two drops add. SRAMs count 7 mW
+and 1.9% in the top's grid, because the two drops add. SRAMs count 8.0 mW
 while read or written and 0.3 mW while idle, and are idle in shift.
+
+6 Speed grade
+=============
+
+6.1 Period
+----------
+
+The accelerator's next product runs its LPDDR5X at 8,533 MT/s, and the
+core clock stays one eighth of that rate, 1,066.6 MHz. Its period of
+0.93756 ns is rounded down to 0.9375 ns, which the limits of both levels
+hold in function mode. The grade keeps every other target of the
+requirements: ring and scan shift at 100 MHz, the three clocks
+asynchronous, 30 ps of setup and 8 ps of hold uncertainty, 5% OCV, the
+port delays in ns as they stand, the 24 SRAMs, ports, pin sides, outline
+goals and floorplan arrangement of release 1.2. The requirements' 937.5
+MHz is met with the faster period. The grade adds targets of its own:
+10 ps of setup slack at SS and 5 ps of hold slack at FF at each level and
+flat, in both modes, and at most 1,550 hold buffers in a partition and
+3,550 in the top.
+
+The period is 129 ps shorter, and each port budget keeps its length, so
+the internal share of every port path shrinks by 129 ps. For
+``s_load_*`` 937.5 - 430 - 30 = 477 ps remain, for ``s_bias_*`` 327 ps,
+and for ``m_res_*`` 427 ps, before the setup time and the clock's offset
+from the port budgets' reference register.
+
+6.2 Path classes and fixes
+--------------------------
+
+Release 1.2's final layouts, timed flat at 0.9375 ns at SS with the final
+extraction (run R61), miss setup on 3,249 endpoints, by 113 ps at worst.
+At FF and in shift every check passes, with the same hold slack as at
+1.0666 ns. The table below classes each failing endpoint by its worst
+path, in the order given, and names the fix of each class.
+
+=========  =========  ========  ==============================================  ==========================================
+Class      Endpoints  Worst     Paths                                           Fix
+=========  =========  ========  ==============================================  ==========================================
+port       377        -113 ps   ``s_bias_tdata`` (229), ``m_res_tready``        constraints read after the wire estimates;
+                                (132), ``s_load_tvalid``, ``scan_in`` into      output word gate; scan inputs static in
+                                the partitions; two to five hold cells each     function mode; timing ECO
+boundary   0          -         -                                               -
+SRAM       0          -         -                                               -
+clock      0          -         -                                               port register skew, Section 6.6
+wire       584        -110 ps   partition ``u_out`` quotient (fanout 38),       cell choice and repair at the new period
+                                ``u_ctrl`` key-valid enables into ``u_value``
+unit       700        -111 ps   partition score scale multiply (``s_r`` to      cell choice at the new period; settings
+                                ``pp_hi``), ``u_out`` products, softmax;        capture gate
+                                top settings capture (11, -110 ps)
+depth      1588       -108 ps   partition softmax weight into the value         cell choice at the new period
+                                products, ``u_ctrl`` into ``u_value``
+=========  =========  ========  ==============================================  ==========================================
+
+A path is a port path if it starts or ends at a top port, a boundary
+path if it crosses a partition pin, an SRAM path if an SRAM starts or ends
+it, and a clock path if the capture clock arrives more than 100 ps before
+the launch clock. A wire path has at least 20% of its delay in wires or a
+net of fanout 32 or more on it. A unit path starts and ends in one module
+instance, and a depth path joins two. Each bias data bit enters both
+entries of the bias ingress's input buffer, which is why ``s_bias_tdata``
+has 229 failing endpoints for 128 bits. SRAM paths rest on the macro's
+typical-only view with its 10% derate, so their slack is an estimate.
+
+The partition's classes are logic that release 1.2 had mapped for 1.0666
+ns with 6.9% SLVT cells. Synthesized and repaired at the new period, with
+the same RTL, the partition routes with setup met (run R62) and uses
+10.6% SLVT cells, so its fix lies in cell choice. No pipeline stage was
+added, since none of these paths missed by more than the faster cells give
+back. The final figures of both levels are those of the release run
+(README).
+
+The top's misses were of two kinds. The settings capture and the result
+ready input drove wide enables (25 and 128 registers) whose multiplexers
+also carried the hold cells that shift mode needs on the same data pins.
+Both now load on clock gates of their own (Section 3.4). The other port
+paths carried hold cells sized while the flow read the port budgets'
+reference register from a tree without wires, which sign-off, reading the
+SDC with its wires in, placed up to 60 ps later (R67). The flow now
+estimates the wires before it reads the constraints after the tree and at
+global routing. The scan inputs carry about 440 ps of hold cells at SS for
+shift into the partitions, behind 300 ps of wire from the west edge to the
+eastern partitions. They are static in function mode (Section 3.3), and
+keep their shift budgets and hold checks. The last misses, on a few bias
+inputs, are closed by the timing ECO of Section 6.5.
+
+6.3 Threshold voltage
+---------------------
+
+SLVT cells may make up at most 32% of the cells. Synthesis and repair
+choose among LVT, RVT and SLVT by slack, and the clock trees use SLVT
+buffers as before. The grade expects about 11% SLVT cells in each
+partition and less in the top. The idle limit of 15% of full-load
+standard-cell power includes the SLVT leakage. The power check measures it
+at TT, the sign-off command's power corner, from the workload run at
+0.9375 ns. Leakage at SS and 100 C is several times higher and is not part
+of that figure.
+
+6.4 Power and IR drop
+---------------------
+
+Dynamic power scales with the clock, 1.138 times release 1.2's. An SRAM
+read costs the same energy, so a bias or key and value SRAM counts 8.0 mW
+while read (7 mW times 1,066.6 / 937.5, rounded up). Its idle power is
+taken as leakage and stays at 0.3 mW. These figures serve the sign-off
+configurations and the own IR and power checks. Release 1.2's engine drops
+of 1.80% (VDD) and 1.90% (VSS) in function mode at 1.25 times peak scale
+to about 2.1% and 2.2% against the limit of 3%. Shift mode runs at 100 MHz
+as before. The measured drops of both levels and modes are in the README.
+
+6.5 Latency, cycles and the timing ECO
+--------------------------------------
+
+No RTL change of the grade moves a register's value on any edge, so the
+running-max compare and select stays in one cycle, a bias word reaches the
+score adder five edges after its address (Section 2.4), and the interface
+specification is unchanged. A 256-residue row takes 132,110 cycles in the
+workload run at 0.9375 ns, against 133,000. The grade is a release of its
+own (release 2.0), built from the RTL, not an ECO.
+
+The routed database of each level passes through a timing ECO before the
+final stage. It extracts the routes, reads the function mode's constraints
+with the wires in, and on each path under 15 ps of setup slack at SS steps
+a hold cell down one size or moves another cell to SLVT, where hold at FF
+keeps its margin (10 ps in the partition, 16 ps in the top). An endpoint
+under that hold margin with more than 200 ps of setup slack gets a delay
+cell at its pin. The changed cells are legalised in place and their nets
+routed again. The session holds the function mode alone, so the top's
+margin covers the 6 ps by which the shift mode's input reference stood
+later than the function mode's (R84). Sign-off times both modes.
+
+6.6 Port register skew
+----------------------
+
+Sign-off holds the registers on port paths within 5% of the period of
+their mean clock arrival, 46.9 ps at the new period. After the top's tree
+the port registers of leaves more than 15 ps early get a buffer of their
+own after the leaf, and the leaf buffers of registers more than 30 ps late
+and the buffers above them take the strongest tree buffer, or the leaf is
+fed one level higher, wherever that leaves fewer port registers more than
+40 ps from the mean (R84).
+
+6.7 Not analysed
+----------------
+
+The crossing bounds between ``clk`` and ``ring_clk`` are one core period
+(0.9375 ns), and the settings and clear words settle within them at
+sign-off. Synchronizer MTBF at the new period was not computed. The
+bench's netlist runs are zero-delay, so the STATUS clear run's edge count
+was not checked with cell delays.
