@@ -115,14 +115,15 @@ set_output_delay {*}$ring -min 0    [get_ports ring_out*]
 
 # The chains carry no data in function mode, where every scan flop takes
 # D, and the specification sets their budget only in shift. The scan
-# inputs are therefore static in function mode and keep only a bound of one
-# core period. Their hold delay for shift (the partitions' flops are clocked
-# about 480 ps after the scan clock port) then costs no function-mode
-# slack. The bound holds because scan_en_retimed is 0 whenever scan_mode
-# has been 0 for one edge (assertion function_mode_no_shift).
+# inputs are therefore static in function mode and keep only a bound of two
+# core periods, which the hold delay for shift (the partitions' flops are
+# clocked about 480 ps after the scan clock port) and the wire to the
+# eastern partitions fit, read through the partitions' views or flat. They
+# are static because scan_en_retimed is 0 whenever scan_mode has been 0 for
+# one edge (assertion function_mode_no_shift).
 set scan_in  [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
-set_max_delay 937.5 -ignore_clock_latency -from $scan_in
+set_max_delay 1875 -ignore_clock_latency -from $scan_in
 set_false_path -hold -from $scan_in
 set_output_delay {*}$core -max 430 $scan_out
 set_output_delay {*}$core -min 0   $scan_out

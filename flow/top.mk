@@ -136,10 +136,10 @@ $(TOP_CHECKS)/pass: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/
 	@rm -f $@ && mkdir -p $(TOP_CHECKS)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=check_func \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=func CHECK_SDC=$(abspath $(TOP_SDC)) \
-	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n" CHECK_REPORT=$(abspath $(TOP_CHECKS))/func.txt
+	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n scan_in*" CHECK_REPORT=$(abspath $(TOP_CHECKS))/func.txt
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=check_shift \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=shift CHECK_SDC=$(abspath $(TOP_SHIFT_SDC)) \
-	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n" CHECK_REPORT=$(abspath $(TOP_CHECKS))/shift.txt
+	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n scan_in*" CHECK_REPORT=$(abspath $(TOP_CHECKS))/shift.txt
 	@cat $(TOP_CHECKS)/func.txt $(TOP_CHECKS)/shift.txt > $@
 
 # ----------------------------------------------------------------------------

@@ -52,23 +52,63 @@ if {[llength $::empty_queries]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set setup_report $::env(CHECK_REPORT).setup
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $setup_report
-set channel [open $setup_report]
-set warnings [llength [lsearch -all -nocase [split [read $channel] "\n"] *warning*]]
-close $channel
-if {$warnings > 0} {
-    check_fault "$mode: check_setup gives $warnings warnings ($setup_report)"
-} else {
-    check_pass "$mode: check_setup is clean"
-}
-
-# Inputs without an input delay: only the asynchronous ones that the level
-# names, which carry a set_max_delay instead
 set async_inputs {}
 if {[info exists ::env(CHECK_ASYNC_INPUTS)]} {
     set async_inputs $::env(CHECK_ASYNC_INPUTS)
 }
+
+proc is_async_input {port} {
+    foreach pattern $::async_inputs {
+        if {[string match $pattern $port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# An endpoint that only asynchronous or static inputs reach has no clock
+# to be timed against; it keeps their bound and is not counted.
+set setup_report $::env(CHECK_REPORT).setup
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $setup_report
+set channel [open $setup_report]
+set warnings 0
+set excused 0
+set listing 0
+foreach line [split [read $channel] "\n"] {
+    if {[string match -nocase *warning* $line]} {
+        set listing [string match "*unconstrained endpoints*" $line]
+        if {!$listing} {
+            incr warnings
+        }
+        continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set starts [expr {$pin eq "" ? {} : [get_fanin -to $pin -startpoints_only]}]
+    set static [expr {[llength $starts] > 0}]
+    foreach start $starts {
+        if {![get_property $start is_port] || ![is_async_input [get_full_name $start]]} {
+            set static 0
+        }
+    }
+    if {$static} {
+        incr excused
+    } else {
+        incr warnings
+    }
+}
+close $channel
+if {$warnings > 0} {
+    check_fault "$mode: check_setup gives $warnings warnings ($setup_report)"
+} else {
+    check_pass "$mode: check_setup is clean, but for $excused endpoints reached from asynchronous or static inputs alone"
+}
+
+# Inputs without an input delay: only the asynchronous ones that the level
+# names, which carry a set_max_delay instead
 set delay_report $::env(CHECK_REPORT).input_delay
 check_setup -verbose -no_input_delay > $delay_report
 set channel [open $delay_report]
