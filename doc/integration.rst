@@ -160,7 +160,7 @@ clock.
 ==================  =========  ==========  ======  ===============================================
 Clock               Port edge  Period      Mode    Phase
 ==================  =========  ==========  ======  ===============================================
-``clk``             north      1.0666 ns   func
+``clk``             north      0.9375 ns   func
 ``ring_clk``        west       10 ns       func
 ``scan_clk_top``    west       10 ns       shift   rises at 0 ns
 ``scan_clk_h0..3``  west       10 ns       shift   rise at 2, 4, 6 and 8 ns after ``scan_clk_top``
@@ -209,13 +209,16 @@ Ports                            Mode   Clock               Input (ps)    Output
 ``s_bias_*``                     func   ``clk``             580 / 0       580 / 0
 ``m_res_*``                      func   ``clk``             480 / 0       480 / 0
 ``ring_in``, ``ring_out``        func   ``ring_clk``        4,000 / 0     4,000 / 0
-``scan_in``, ``scan_out``        func   ``clk``             50 / 0        430 / 0
+``scan_out``                     func   ``clk``             \-            430 / 0
+``scan_in``                      func   static              1,875 bound   \-
 ``scan_in[k]``, ``scan_out[k]``  shift  group of chain k    4,000 / 0     4,000 / 0
 every other port                 shift  ``scan_clk_top``    4,000 / 0     4,000 / 0
 ===============================  =====  ==================  ============  =============
 
-The chains carry no data in function mode, so their budgets there only
-keep the ports timed. ``scan_mode`` and ``scan_en`` are 0 and the scan
+The chains carry no data in function mode. Their outputs keep the load
+stream's budget there, and their inputs are static, with the path from
+each ``scan_in`` port bounded to two core periods and no hold check (Ionian-TAE
+specification, Section 3.3). ``scan_mode`` and ``scan_en`` are 0 and the scan
 clocks stand still in function mode, and ``clk`` and ``ring_clk`` stand
 still in shift. In shift the partitions' scan clocks reach no register of
 the top, so the budgets of chains 4 to 19 count from the edge at the scan

@@ -367,8 +367,10 @@ test enable.
 
 In function mode no scan flop selects its scan input, so the 20 scan
 input ports are static there. The function mode's constraints bound the
-paths from these ports to one core period (``set_max_delay 937.5
--ignore_clock_latency``) with no hold check. Every other scan link, those
+paths from these ports to two core periods (``set_max_delay 1875
+-ignore_clock_latency``) with no hold check. Read flat, the path from
+``scan_in[18]`` into ``u_head3`` takes 1,040 ps at SS, which one period
+did not hold (R94). Every other scan link, those
 that cross groups included, keeps its checks in both modes. The assertion
 ``function_mode_no_shift`` checks in every bench run that the top's
 retimed enable is 0 once ``scan_mode`` has been 0 for one edge. Each
