@@ -87,13 +87,7 @@ module clock_reset (
 
   // The function mode's constraints take the scan inputs as static, because
   // no scan flop selects its scan input while scan_mode is 0.
-  logic scan_mode_q;
-
-  always_ff @(posedge core_clk) begin
-    scan_mode_q <= scan_mode;
-  end
-
   function_mode_no_shift: assert property (@(posedge core_clk)
-    (scan_mode_q === 1'b0 && scan_mode === 1'b0) |-> (scan_en_retimed === 1'b0));
+    (scan_mode === 1'b0) |=> (scan_en_retimed === 1'b0));
 
 endmodule
