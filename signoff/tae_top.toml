@@ -86,6 +86,14 @@ from   = ["u_reg_node.out_word"]
 to     = ["scan_out"]
 reason = "the last flop of a scan chain, whose port is unused in function mode"
 
+# Scan inputs into the partitions, static in function mode (no scan flop
+# selects its scan input while scan_mode is 0); timed in shift
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_head*.scan_in"]
+reason = "scan inputs, static in function mode, where every scan flop takes D (assertion function_mode_no_shift)"
+
 # Settings handshake and status between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"
