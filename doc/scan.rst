@@ -21,8 +21,8 @@ the top's two reset synchronizers, whose asynchronous clear has no scan
 flop in the kit.
 
 The groups and their clocks are listed below. The scan flop counts are the
-sums of the chain lengths traced in the final netlists of release 1.2: the
-partition's of release 1.1 and ECO 1's top (run R46).
+sums of the chain lengths traced in the final netlists of release 2.0
+(run R96), the same as in release 1.2.
 
 ===========  ================  =========  =========  ========  ==========
 Group        Scan clock port   Rise (ns)  Fall (ns)  Chains    Scan flops
@@ -71,12 +71,10 @@ their stitched order. Neighbouring stages then share a leaf in all but
 265 of the partition's 6,307 links and 346 of the top's 6,085, so that
 their links need no hold delay (``runs/hold-buffers.rst``).
 
-ECO 1 added two stages to each of top chains 1 and 2, on the ring clock's
-leaf of the registers around them (``eco/eco1/eco1.tcl``). In chain 1
-``clear_pending[1]`` and ``clear_shadow[1]`` follow stage 1 of the status
-synchronizer of bit 1, and in chain 2 ``clear_pending[0]`` and
-``clear_shadow[0]`` follow ``shadow[17]``. Each chain keeps an even number
-of added inversions, so its value at the output is unchanged.
+Release 1.2 added the registers of the framing error clear
+(``clear_pending``, ``clear_shadow``) to top chains 1 and 2 by ECO 1.
+From release 2.0 they are part of the RTL and are stitched by location
+with the other top registers.
 
 Chain ``k`` of a partition runs from its ``scan_in[k]`` to its
 ``scan_out[k]``. The top connects chain ``k`` of partition ``h`` to the

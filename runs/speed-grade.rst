@@ -213,3 +213,68 @@ The assertion ``function_mode_no_shift`` was run in a small bench of
 ``clock_reset`` with ``scan_mode`` 0 and ``scan_en`` 1: it passed on the
 RTL and failed on a copy whose retimed enable ignores ``scan_mode``
 (``Assertion failed in tb_scan.dut.function_mode_no_shift``).
+
+10 Release runs (R92 to R100)
+=============================
+
+``make mutant-proofs`` (R92) proved all seven kept mutants again on the
+new RTL, mutant 17's patch taking the context of the new assertion. A
+local run of the continuous integration steps (R93) passed every step but
+the top's placement check, which counted the partitions' scan input pins
+as unconstrained once the scan inputs were static; the check now excuses
+endpoints that only listed asynchronous or static inputs reach, and the
+rerun of the remaining steps passed. The sign-off command's mutant check
+on the top drew the same mutants as release 1.1 and 1.2: 27 of 30 caught
+(90%) and 18 of 20 control mutants (90%), survivors 17, 21, 27, 91 and 97.
+
+The first clean checkout (R94, commit dcaf127) rebuilt both levels, but
+flat timing failed at -103.1 ps on the static scan inputs read flat
+(Section 4); the bound became two periods (R95). The second clean
+checkout (R96, commit 251472b, ``make -j3 -k signoff handoff
+SIGNOFF_JOBS=8 NUM_CORES=6 SIGNOFF_FLAGS="--release --record"``) rebuilt
+both levels to final DEFs and netlists equal, byte for byte, to the
+working build's, ran the own checks and wrote every hand-off view. Its
+sign-off runs stopped at once: the sign-off command takes ``--record``
+only in a run of its own, never beside ``--release``. The whole runs with
+``--record`` were then made on the working build (R98, R99), whose
+layouts are those of R96.
+
+R98's first attempt failed the gate-level bench: the assertion
+``function_mode_no_shift`` sampled ``scan_mode`` in a register of its own,
+which a netlist run started from random values could hold at 0 while the
+retimed enable held 1. The property was restated without the register
+(commit of R98); the synthesized netlist stayed the same, byte for byte.
+
+R98 (partition, ``signoff run signoff/tae_head.toml -j 14 --record``):
+SIGNOFF PASS, 28 checks passed, setup +22.0 ps, hold +7.5 ps, power
+61.374 mW, IR 0.38% VDD and 0.36% VSS, mutants 29 of 30 and 17 of 20.
+R99 (top, the same with ``signoff/tae_top.toml``): every check passed but
+``crossings``, which found the 16 static scan input paths into the
+partitions without a ``[[crossing]]`` entry; setup +13.4 ps, hold +11.7
+ps, power 336.03 mW, IR 1.49% VDD and 1.37% VSS, die 97,194 um2. The top's
+configuration now lists them as static. R102 is the whole top run again
+with that entry.
+
+The own checks of R96 on the same layouts: scan shift 20 of 20 chains,
+reset X check, flat timing in both modes at SS, TT and FF (function +16.2
+ps setup, +10.0 ps hold at FF), SLVT 9.7% of the engine's cells, hold
+buffers 499 in each partition and 1,930 in the top, idle 6.077 mW of
+63.682 mW peak (9.5%), IR 2.39% and 2.16% in function and 0.56% and 0.29%
+in shift at 1.25 times peak, floorplan (partition 54.1%, channels 11.17
+um, chains within 3.5%), and the clock levels, which fail on the pending
+clock insertion alone (stream port registers 456.2 to 501.7 ps against 250
+ps). The abstract comparison (R97, ``make abstract-compare`` on the working
+build) passed, every group's worst slack within 2.0 ps.
+
+11 Checks of each verdict
+=========================
+
+R98's verdict on the partition counts 28 passed checks: lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals. Not applicable: frozen, antenna, rebuilt, levels,
+faults and record. A run with ``--record`` writes the figures and leaves
+the record check not applicable, while a run that compares them counts it
+as a passed check, which is why release 1.2's runs counted 29 and 31
+where R49 (with ``--record``) counted 28 and 30. @@R102CHECKS@@
