@@ -253,7 +253,9 @@ R99 (top, the same with ``signoff/tae_top.toml``): every check passed but
 partitions without a ``[[crossing]]`` entry; setup +13.4 ps, hold +11.7
 ps, power 336.03 mW, IR 1.49% VDD and 1.37% VSS, die 97,194 um2. The top's
 configuration now lists them as static. R102 is the whole top run again
-with that entry.
+with that entry: SIGNOFF PASS tae_top, 29 checks passed, every figure
+equal to R99's (setup +13.4 ps, hold +11.7 ps), with 16 exceptions
+covering 168 endpoints (the static scan inputs among them).
 
 The own checks of R96 on the same layouts: scan shift 20 of 20 chains,
 reset X check, flat timing in both modes at SS, TT and FF (function +16.2
@@ -277,4 +279,11 @@ exceptions and goals. Not applicable: frozen, antenna, rebuilt, levels,
 faults and record. A run with ``--record`` writes the figures and leaves
 the record check not applicable, while a run that compares them counts it
 as a passed check, which is why release 1.2's runs counted 29 and 31
-where R49 (with ``--record``) counted 28 and 30. @@R102CHECKS@@
+where R49 (with ``--record``) counted 28 and 30. 
+
+R102's verdict on the top counts 29 passed checks: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+levels and goals. Not applicable: frozen, antenna, rebuilt, faults and
+record.
