@@ -20,9 +20,11 @@ north edge and the results leave on the south edge. The ring ports,
 M4, M5 and M7, and the power pins on M9.
 
 Release 2.0 is the 1,066.6 MHz speed grade: ``clk`` runs at 0.9375 ns,
-and ports, pins, outline and supplies are release 1.2's (Section 9). Both
-levels are signed off at that period in whole runs (runs R98 and R99), on
-the layouts that a clean checkout rebuilt byte for byte (run R96).
+ports, pins and supplies are release 1.2's, and the outline is 2.592 um
+wider (Section 9). Release 2.0 is commit 1ac4715. Both levels are signed
+off at that period in whole runs (runs R98 and R102) and under the
+release bars on a clean checkout of that commit (run R104), which rebuilt
+the layouts byte for byte.
 Figures are marked with the run that gave them, and Section 8 lists
 those that are estimates. Figures of analyses that were not repeated are
 marked as an earlier release's. The clock insertion at the stream port
@@ -415,12 +417,13 @@ the partition, sized from its placed cells at 54%, grew from 99.522 to
 100.872 um; and every figure that the layouts set. Ports, pin edges, pin
 order, supplies and the bump grid are release 1.2's, and ECO 1's clear of
 ``STATUS`` is now part of the RTL. Its views are built by ``make
-signoff`` and ``make handoff`` in a clean checkout, which ran in run R96
-and rebuilt the layouts whose figures this document gives, byte for byte.
-Both levels give SIGNOFF PASS at 0.9375 ns (runs R98 and R102). The
-release bars and a clean checkout of the final commit have not been run,
-so release 2.0 has no release commit yet. The abstract comparison is
-within 2.0 ps on every group (run R97).
+signoff`` and ``make handoff`` in a clean checkout of commit 1ac4715, which
+is release 2.0. That checkout ran in run R104 (43 minutes 3 seconds) and
+rebuilt the layouts whose figures this document gives, byte for byte, as
+run R96 had from an earlier commit. Both levels give SIGNOFF PASS at
+0.9375 ns in whole runs (runs R98 and R102) and under the release bars
+(run R104). The abstract comparison is within 2.0 ps on every group (run
+R97).
 
 Release 1.2 is release 1.1 with ECO 1 on the routed top. For chip
 integration the only change is the write-one-to-clear of ``STATUS`` bits

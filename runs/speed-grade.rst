@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==========================================
-R61 to R84: closure of the speed grade
+R61 to R104: closure of the speed grade
 ==========================================
 
 The speed grade runs the core clock at 0.9375 ns (specification, Section
@@ -279,7 +279,7 @@ exceptions and goals. Not applicable: frozen, antenna, rebuilt, levels,
 faults and record. A run with ``--record`` writes the figures and leaves
 the record check not applicable, while a run that compares them counts it
 as a passed check, which is why release 1.2's runs counted 29 and 31
-where R49 (with ``--record``) counted 28 and 30. 
+where R49 (with ``--record``) counted 28 and 30.
 
 R102's verdict on the top counts 29 passed checks: lock, design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
@@ -287,3 +287,54 @@ placement, macros, grid, routing, power, ir, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
 levels and goals. Not applicable: frozen, antenna, rebuilt, faults and
 record.
+
+12 Release 2.0 (R103, R104)
+===========================
+
+Both runs took a clean checkout of commit 1ac4715 with an empty build
+folder and an environment of ``PATH`` and an empty ``HOME`` alone, and
+ran ``make -j3 -k signoff handoff SIGNOFF_JOBS=8 NUM_CORES=6
+SIGNOFF_FLAGS=--release``.
+
+R103 ran in a checkout at a path where the sign-off command finds no copy
+of the specification's lock: both levels gave SIGNOFF PASS under
+``--release`` (28 and 29 checks passed), but the lock check was not
+applicable, so nothing was compared with the lock. It does not count as
+the release run; it served as a second rebuild (44 minutes 9 seconds).
+
+R104 ran in a checkout where the sign-off command compares the lock, and
+took 43 minutes 3 seconds from the empty build folder to the last
+hand-off view. Its results:
+
+- Final DEFs and netlists of both levels equal, byte for byte, to those
+  of the working build behind R98 and R102 and to R103's. Every hand-off
+  view has R103's checksum, but for the top GDS, whose time stamps differ;
+  KLayout's layout comparison finds the two GDS files the same.
+- ``signoff run signoff/tae_head.toml -j 8 --release``: SIGNOFF PASS
+  tae_head, 29 checks passed: lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+  electrical, sdc, constrained, exceptions, goals and record (19 of 19
+  figures against ``runs/signoff.csv``). Not applicable: frozen,
+  antenna, rebuilt, levels and faults. Figures as R98's: setup +22.0 ps,
+  hold +7.5 ps, power 61.374 mW, cell area 5,536.7 um2, die 17,621 um2,
+  32,809 cells from synthesis, row period 132,110 cycles.
+- ``signoff run signoff/tae_top.toml -j 8 --release``: SIGNOFF PASS
+  tae_top, 30 checks passed: the partition's 29 and levels (record 20 of
+  20). Not applicable: frozen, antenna, rebuilt and faults. Figures as
+  R102's: setup +13.4 ps, hold +11.7 ps, power 336.03 mW, cell area
+  3,786.6 um2, die 97,194 um2, 14,791 cells from synthesis, 16 exceptions
+  over 168 endpoints.
+- Own checks: nine of ten steps passed (scan shift through all 20 chains,
+  reset X check, flat timing, SLVT share, hold buffers, idle power, IR
+  drop, drop maps, floorplan); the clock levels failed on the pending
+  clock insertion alone, stream port registers at 456.2 to 501.7 ps
+  against 250 ps, as in R96. ``make`` therefore ended with an error in the
+  own-checks target, as ``-k`` lets it, after both sign-off runs and the
+  hand-off had finished.
+- The checkout's tracked files were unchanged after the run (``git
+  status`` clean), so the drop maps were drawn again equal to the
+  committed ones.
+
+Release 2.0 is commit 1ac4715. The commits after it change records and
+documents only.

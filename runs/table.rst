@@ -97,4 +97,6 @@ R97   251472b  engine    abstract against flat           \-        \-        \- 
 R98   7d162a0  tae_head  sign-off, whole run             +22.0     0         +7.5         \-        0    5,536.7     speed-grade.rst
 R99   7d162a0  tae_top   sign-off, crossing unlisted     +13.4     0         +11.7        \-        0    3,786.6     speed-grade.rst
 R102  ff53760  tae_top   sign-off, whole run             +13.4     0         +11.7        \-        0    3,786.6     speed-grade.rst
+R103  1ac4715  engine    clean checkout, lock not found  +13.4     0         +11.7        \-        0    \-          speed-grade.rst
+R104  1ac4715  engine    release 2.0, release bars       +13.4     0         +11.7        \-        0    \-          speed-grade.rst
 ====  =======  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
