@@ -730,10 +730,13 @@ The routed database of each level passes through a timing ECO before the
 final stage. It extracts the routes, reads the function mode's constraints
 with the wires in, and on each path under 15 ps of setup slack at SS steps
 a hold cell down one size or moves another cell to SLVT, where hold at FF
-keeps its margin (10 ps in the partition, 16 ps in the top). An endpoint
-under that hold margin with more than 200 ps of setup slack gets a delay
-cell at its pin. The changed cells are legalised in place and their nets
-routed again. The session holds the function mode alone, so the top's
+keeps its margin (10 ps in the partition, 16 ps in the top). A hold cell
+of the smallest size that is still on such a path is taken out where
+every pin it fed keeps the hold margin without it. An endpoint under the
+hold margin with more than 100 ps of setup slack gets a delay cell at its
+pin, which stays only where the endpoint keeps the setup margin and gains
+hold. The changed cells are legalised in place and their nets routed
+again. The session holds the function mode alone, so the top's
 margin covers the 6 ps by which the shift mode's input reference stood
 later than the function mode's (R84). Sign-off times both modes.
 

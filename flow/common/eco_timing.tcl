@@ -8,8 +8,10 @@
 # clock routes. This stage times the extracted routes in function mode. On
 # each path under the setup margin it steps a hold cell down one size or
 # moves another cell to SLVT, where hold at FF keeps its margin. Each
-# endpoint under the hold margin whose setup slack exceeds 200 ps gets a
-# delay cell at its pin. The
+# endpoint under the hold margin whose setup slack exceeds 100 ps gets a
+# delay cell at its pin, kept where the end still meets the setup margin.
+# A smallest hold cell on a path that still misses setup is taken out
+# where hold keeps its margin without it. The
 # changed cells' nets are routed again, and every other cell keeps its
 # place and wires.
 
@@ -168,6 +170,53 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "ECO timing: $swaps cells changed in all"
 
+# A hold cell of the smallest size on a path that still misses the setup
+# margin is taken out where every pin it fed keeps the hold margin at FF
+# without it and gains setup; otherwise it goes back in. Such a cell was
+# put in by the hold repair on estimated wires, or for a path that another
+# hold cell now covers.
+set hold_cells [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+                  -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {[regexp {^HB1xp67_} [get_property $inst ref_name]]} {
+            dict set hold_cells [get_full_name $inst] 1
+        }
+    }
+}
+set hold_removed 0
+set hold_loads {}
+foreach name [dict keys $hold_cells] {
+    set inst [$block findInst $name]
+    if {$name eq "" || $inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+    set setup_before [tcl::mathfunc::min {*}[lmap load $loads {pin_slack max $load -to}]]
+    remove_buffers $name
+    set hold_after [tcl::mathfunc::min {*}[lmap load $loads {pin_slack min $load -to}]]
+    set setup_after [tcl::mathfunc::min {*}[lmap load $loads {pin_slack max $load -to}]]
+    if {$hold_after < $::env(ECO_HOLD_MARGIN) || $setup_after <= $setup_before} {
+        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name -net_name ${name}_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        continue
+    }
+    puts [format "ECO timing: hold cell %s taken out, setup %.1f to %.1f ps, hold %.1f ps" \
+        $name $setup_before $setup_after $hold_after]
+    foreach load $loads {
+        lappend hold_loads [get_full_name $load]
+    }
+    incr hold_removed
+}
+puts "ECO timing: $hold_removed hold cells taken out"
+
 # Delay cells on ends that miss hold by a little and have setup to spare
 set delay_master [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
 set delay_cells 0
@@ -178,7 +227,10 @@ foreach path $paths {
     if {[get_property $end is_port]} {
         continue
     }
-    if {[pin_slack max $end -to] < 200} {
+    # The delay cell adds some 20 to 50 ps at SS; it stays only where the
+    # end keeps the setup margin with it and gains hold.
+    set hold_before [pin_slack min $end -to]
+    if {[pin_slack max $end -to] < 100} {
         continue
     }
     # The cell stands at the pin, which on an SRAM or a partition lies far
@@ -187,8 +239,12 @@ foreach path $paths {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set name "eco_hold_$delay_cells"
-    insert_buffer -buffer_cell $delay_master -load_pins [list $end] -buffer_name $name \
-        -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set cell [insert_buffer -buffer_cell $delay_master -load_pins [list $end] -buffer_name $name \
+        -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    if {[pin_slack max $end -to] < $::env(ECO_SETUP_MARGIN) || [pin_slack min $end -to] <= $hold_before} {
+        remove_buffers [get_full_name $cell]
+        continue
+    }
     incr delay_cells
 }
 puts "ECO timing: $delay_cells delay cells at ends under the hold margin"
@@ -236,6 +292,15 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             dict set changed_nets [$net getName] $net
         }
+    }
+}
+# The pins that a removed hold cell fed now hang on its input net.
+foreach load $hold_loads {
+    set slash [string last / $load]
+    set iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        dict set changed_nets [$net getName] $net
     }
 }
 set cells_removed 0
