@@ -94,7 +94,8 @@ $(HEAD_RESULTS)/2_floorplan.odb: $(HEAD_STAMPS)/floorplan
 # ----------------------------------------------------------------------------
 
 $(HEAD_STAMPS)/place: FORCE
-	$(call content_stamp,$@,$(HEAD_CONFIG) flow/tae_head/post_global_place.tcl flow/common/scan_stitch.tcl,)
+	$(call content_stamp,$@,$(HEAD_CONFIG) flow/tae_head/post_global_place.tcl flow/common/scan_stitch.tcl \
+	    flow/common/spares.tcl flow/common/spare_cluster.txt,)
 
 $(HEAD_RESULTS)/3_place.odb: $(HEAD_RESULTS)/2_floorplan.odb $(HEAD_STAMPS)/place
 	$(HEAD_FLOW_MAKE) do-place

@@ -116,7 +116,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 $(TOP_STAMPS)/place: FORCE
 	$(call content_stamp,$@,$(TOP_CONFIG) flow/tae_top/pins.tcl flow/tae_top/post_global_place.tcl \
-	    flow/common/scan_stitch.tcl,)
+	    flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spare_cluster.txt,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_FLOW_MAKE) do-place

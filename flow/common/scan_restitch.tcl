@@ -21,8 +21,9 @@ proc restitch_is_flop {inst} {
     string match SDF* [[$inst getMaster] getName]
 }
 
+# Spare cells are dont_touch and stay, though nothing reads them.
 proc restitch_is_repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
 }
 
 # Scan input pin that NET reaches through repeaters only, or empty

@@ -75,6 +75,15 @@ export PLACE_DENSITY         = 0.62
 export SCAN_CHAINS           = 4
 export POST_GLOBAL_PLACE_TCL = $(HEAD_FLOW)/post_global_place.tcl
 
+# Spare cells (specification, spare-cell section): clusters within 26 um
+# of every row point, and one more at each control unit. Their flops take
+# the partition's clock.
+export SPARE_CLUSTER_FILE   = $(COMMON_FLOW)/spare_cluster.txt
+export SPARE_RADIUS         = 26
+export SPARE_SAMPLE         = 4
+export SPARE_CLOCK_REGISTER = scan_en_q*
+export SPARE_EXTRA          = u_ctrl.* scan_en_q* u_load.* scan_en_q* u_out.* scan_en_q* u_softmax.* scan_en_q*
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

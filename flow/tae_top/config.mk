@@ -104,6 +104,17 @@ export PLACE_DENSITY = 0.50
 export SCAN_CHAINS           = 4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 
+# Spare cells (specification, spare-cell section): clusters within 26 um
+# of every row point, with their flops on the core clock, and one more at
+# the register node with its flops on the ring clock. A cluster near a
+# ring-clock register puts its second scan flop on the ring clock.
+export SPARE_CLUSTER_FILE   = $(COMMON_FLOW)/spare_cluster.txt
+export SPARE_RADIUS         = 26
+export SPARE_SAMPLE         = 4
+export SPARE_CLOCK_REGISTER = u_clock_reset.scan_en_retimed*
+export SPARE_EXTRA          = u_reg_node.* u_clock_reset.u_ring_reset_sync.stage1*
+export SPARE_SECOND_CLOCK_REGISTER = u_clock_reset.u_ring_reset_sync.stage1*
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
