@@ -55,6 +55,7 @@ ci:
 	  "head-equivalence|$(MAKE) head-equiv-placed" \
 	  "head-early|$(MAKE) head-early" \
 	  "top-place|$(MAKE) top-check" \
+	  "top-place-bad-input|$(MAKE) top-check-bad" \
 	  "top-early|$(MAKE) top-early" \
 	  "floorplan|$(MAKE) top-floorplan-check floorplan-check" \
 	  "floorplan-bad-input|$(MAKE) floorplan-check-bad"

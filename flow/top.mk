@@ -139,8 +139,24 @@ $(TOP_CHECKS)/pass: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/
 	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n scan_in*" CHECK_REPORT=$(abspath $(TOP_CHECKS))/func.txt
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=check_shift \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=shift CHECK_SDC=$(abspath $(TOP_SHIFT_SDC)) \
-	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n scan_in*" CHECK_REPORT=$(abspath $(TOP_CHECKS))/shift.txt
+	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n" CHECK_REPORT=$(abspath $(TOP_CHECKS))/shift.txt
 	@cat $(TOP_CHECKS)/func.txt $(TOP_CHECKS)/shift.txt > $@
+
+# The scan inputs are static only in function mode. In shift they carry
+# the tester's budget, so a shift SDC that lost their input delays must
+# fail the check.
+.PHONY: top-check-bad
+
+top-check-bad: $(TOP_RESULTS)/3_place.odb
+	@rm -rf $(TOP_CHECKS)/bad && mkdir -p $(TOP_CHECKS)/bad
+	grep -v 'set_input_delay.*chain_in' $(TOP_SHIFT_SDC) > $(TOP_CHECKS)/bad/shift_no_scan_in.sdc
+	@if $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) RUN_LOG_NAME_STEM=check_shift_bad \
+	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=shift CHECK_SDC=$(abspath $(TOP_CHECKS))/bad/shift_no_scan_in.sdc \
+	    CHECK_ORIENTS="R0 MY" CHECK_ASYNC_INPUTS="rst_n ring_rst_n" CHECK_REPORT=$(abspath $(TOP_CHECKS))/bad/shift.txt \
+	    > $(TOP_CHECKS)/bad/shift.log 2>&1; then \
+	  echo "placement check passed a shift SDC without scan input delays"; exit 1; fi
+	@grep '^FAIL' $(TOP_CHECKS)/bad/shift.txt
+	@echo "placement check failed on the shift SDC without scan input delays, as it must"
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing

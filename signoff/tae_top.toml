@@ -35,8 +35,9 @@ sdc  = ["constraints/tae_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The specification budgets the scan ports only in shift. In function mode
-# the chains carry no data: their inputs are static with a bound of one
-# core period, and their outputs keep the load stream's budget.
+# the chains carry no data: their inputs are static with a bound of two
+# core periods (set_max_delay 1875), and their outputs keep the load
+# stream's budget.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
