@@ -93,7 +93,9 @@ own-checks: head-final top-final
 	  "idle-power|$(MAKE) -j3 idle-power" \
 	  "ir-drop|$(MAKE) ir-drop" \
 	  "drop-maps|$(MAKE) drop-maps" \
-	  "floorplan|$(MAKE) top-floorplan-check floorplan-check"
+	  "floorplan|$(MAKE) top-floorplan-check floorplan-check" \
+	  "spares|$(MAKE) spare-check" \
+	  "spares-bad-input|$(MAKE) spare-check-bad"
 
 # ----------------------------------------------------------------------------
 # Floorplan pictures, drawn from the final DEFs of both levels

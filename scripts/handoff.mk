@@ -27,7 +27,8 @@ HANDOFF_FILES := tae_top.gds tae_top.lef tae_head.lef tae_top.v tae_head.v \
                  $(foreach level,tae_top tae_head,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)) \
                  $(foreach level,tae_top tae_head,$(foreach corner,$(HANDOFF_CORNERS),$(level)_shift_$(corner).lib)) \
                  $(foreach level,tae_top tae_head,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-                 $(foreach level,tae_top tae_head,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+                 $(foreach level,tae_top tae_head,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
+                 tae_top_spares.csv tae_head_spares.csv
 
 handoff: $(HANDOFF)/SHA256SUMS
 	@cat $<
@@ -76,6 +77,20 @@ $(HANDOFF)/tae_top_%.spef: $(HANDOFF_TOP_SPEF)
 $(HANDOFF)/tae_head_%.spef: $(HANDOFF_HEAD_SPEF)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each level's list is written only when its spares pass the spare check.
+$(HANDOFF)/tae_head_spares.csv: $(HEAD_FINAL)/tae_head.def $(HEAD_FINAL)/tae_head.v scripts/check_spares.py $(SPARE_CONTENT)
+	@mkdir -p $(SPARE_BUILD) $(HANDOFF)
+	@status=0; $(call spare_list,tae_head); exit $$status
+
+$(HANDOFF)/tae_top_spares.csv: $(TOP_FINAL)/tae_top.def $(TOP_FINAL)/tae_top.v scripts/check_spares.py $(SPARE_CONTENT) \
+                               $(HEAD_LEF)
+	@mkdir -p $(SPARE_BUILD) $(HANDOFF)
+	@status=0; $(call spare_list,tae_top); exit $$status
 
 # ----------------------------------------------------------------------------
 # LEF and Liberty
