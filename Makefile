@@ -14,6 +14,7 @@ BUILD   := build
 include tools/flow.mk
 -include flow/head.mk
 -include flow/top.mk
+-include flow/rehearsal.mk
 
 # ----------------------------------------------------------------------------
 # The project's own checks

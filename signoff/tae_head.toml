@@ -6,10 +6,14 @@
 include = "signoff/tae_head.limits.toml"
 design  = "designs/tae_head.json"
 
+# The metal-only rehearsal reads its own layout (-D layout=rehearsal).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tae_head/synth/tae_head.v"
-def   = "build/tae_head/final/tae_head.def"
-gds   = "build/tae_head/final/tae_head.gds"
+def   = "build/tae_head/$layout/tae_head.def"
+gds   = "build/tae_head/$layout/tae_head.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

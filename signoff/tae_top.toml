@@ -13,10 +13,14 @@ related_clocks = [["scan_clk_top", "scan_clk_h0"], ["scan_clk_top", "scan_clk_h1
                   ["scan_clk_h0", "scan_clk_h1"], ["scan_clk_h1", "scan_clk_h2"],
                   ["scan_clk_h2", "scan_clk_h3"]]
 
+# The metal-only rehearsal reads its own layout (-D layout=rehearsal).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tae_top/synth/tae_top.v"
-def   = "build/tae_top/final/tae_top.def"
-gds   = "build/tae_top/final/tae_top.gds"
+def   = "build/tae_top/$layout/tae_top.def"
+gds   = "build/tae_top/$layout/tae_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
