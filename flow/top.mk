@@ -67,18 +67,23 @@ floorplan-check:     $(FLOORPLAN_CHECKS)/tae_head.txt
 # Synthesis, with the partition as a black box
 # ----------------------------------------------------------------------------
 
-# The stamp covers the partition's slow view, so it waits for that view.
-$(TOP_STAMPS)/synth: $(HEAD_LIB_SLOW) FORCE
-	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(HEAD_LIB_SLOW) tools/synth.tcl flow/common/kit.mk,$(SYNTHESIZE) $(SS_LIBS) $(SYNTH_DONT_USE))
+# The partition's boundary is timed with release 2.0's slow view of it,
+# which keeps the top's synthesized netlist that release's while the
+# partition's layout changes (spare cells in release 2.1). The layout
+# stages read the partition's current views.
+TOP_SYNTH_HEAD_VIEW := constraints/tae_head_synth_view.lib.gz
 
-$(TOP_NETLIST): $(TOP_STAMPS)/synth $(HEAD_LIB_SLOW)
+$(TOP_STAMPS)/synth: FORCE
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SYNTH_HEAD_VIEW) tools/synth.tcl flow/common/kit.mk,$(SYNTHESIZE) $(SS_LIBS) $(SYNTH_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth
 	@mkdir -p $(TOP_BUILD)/synth
 	rm -rf $(TOP_BUILD)/synth/stages
 	SYNTH_TOP=tae_top \
 	SYNTH_SOURCES="$(TOP_SOURCES)" \
 	SYNTH_BLACKBOXES=tae_head \
 	SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_LIBS="$(SS_LIBS) $(HEAD_LIB_SLOW)" \
+	SYNTH_LIBS="$(SS_LIBS) $(TOP_SYNTH_HEAD_VIEW)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_NETLIST=$@.new \
 	SYNTH_REPORTS=$(TOP_BUILD)/synth \
