@@ -176,8 +176,9 @@ proc launch_arrival {pin clock scene} {
 # Worst hold path through each hold buffer, in each mode
 # ----------------------------------------------------------------------------
 
-set buffers [get_cells -quiet hold*]
-set buffers [lsearch -all -inline -regexp [lmap cell $buffers {get_full_name $cell}] {^hold[0-9]+$}]
+# The repair's hold buffers and the timing ECO's delay cells
+set buffers [concat [get_cells -quiet hold*] [get_cells -quiet eco_hold_*]]
+set buffers [lsearch -all -inline -regexp [lmap cell $buffers {get_full_name $cell}] {^(hold[0-9]+|eco_hold_[0-9]+)$}]
 if {[llength $buffers] == 0} {
     fail "no hold buffer (hold<N>) in $database"
 }

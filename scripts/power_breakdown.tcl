@@ -282,7 +282,7 @@ foreach cell [get_cells *] {
         if {$module ni $modules} {
             lappend modules $module
         }
-    } elseif {[regexp {^hold[0-9]+$} $name]} {
+    } elseif {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} $name]} {
         set group hold
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
         set group buffer

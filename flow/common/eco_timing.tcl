@@ -9,7 +9,8 @@
 # each path under the setup margin it steps a hold cell down one size or
 # moves another cell to SLVT, where hold at FF keeps its margin. Each
 # endpoint under the hold margin whose setup slack exceeds 100 ps gets a
-# delay cell at its pin, kept where the end still meets the setup margin.
+# delay cell at its pin, kept where the end still meets the setup margin,
+# in up to three rounds.
 # A smallest hold cell on a path that still misses setup is taken out
 # where hold keeps its margin without it. The
 # changed cells' nets are routed again, and every other cell keeps its
@@ -217,35 +218,45 @@ foreach name [dict keys $hold_cells] {
 }
 puts "ECO timing: $hold_removed hold cells taken out"
 
-# Delay cells on ends that miss hold by a little and have setup to spare
+# Delay cells on ends that miss hold by a little and have setup to spare.
+# An end that one cell leaves under the margin gets another in the next
+# round, up to three.
 set delay_master [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
 set delay_cells 0
-set paths [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max $::env(ECO_HOLD_MARGIN) \
-               -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
-foreach path $paths {
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port]} {
-        continue
+for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max $::env(ECO_HOLD_MARGIN) \
+                   -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
+    set round_cells 0
+    foreach path $paths {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} {
+            continue
+        }
+        # The delay cell adds some 20 to 50 ps at SS; it stays only where
+        # the end keeps the setup margin with it and gains hold.
+        set hold_before [pin_slack min $end -to]
+        if {[pin_slack max $end -to] < 100} {
+            continue
+        }
+        # The cell stands at the pin, which on an SRAM or a partition lies
+        # far from the block's origin.
+        set box [[$block findITerm [get_full_name $end]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set name "eco_hold_[expr {$delay_cells + $round_cells}]"
+        set cell [insert_buffer -buffer_cell $delay_master -load_pins [list $end] -buffer_name $name \
+            -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        if {[pin_slack max $end -to] < $::env(ECO_SETUP_MARGIN) || [pin_slack min $end -to] <= $hold_before} {
+            remove_buffers [get_full_name $cell]
+            continue
+        }
+        incr round_cells
     }
-    # The delay cell adds some 20 to 50 ps at SS; it stays only where the
-    # end keeps the setup margin with it and gains hold.
-    set hold_before [pin_slack min $end -to]
-    if {[pin_slack max $end -to] < 100} {
-        continue
+    puts "ECO timing: delay round $round, [llength $paths] ends under the hold margin, $round_cells delay cells"
+    incr delay_cells $round_cells
+    if {$round_cells == 0} {
+        break
     }
-    # The cell stands at the pin, which on an SRAM or a partition lies far
-    # from the block's origin.
-    set box [[$block findITerm [get_full_name $end]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set name "eco_hold_$delay_cells"
-    set cell [insert_buffer -buffer_cell $delay_master -load_pins [list $end] -buffer_name $name \
-        -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    if {[pin_slack max $end -to] < $::env(ECO_SETUP_MARGIN) || [pin_slack min $end -to] <= $hold_before} {
-        remove_buffers [get_full_name $cell]
-        continue
-    }
-    incr delay_cells
 }
 puts "ECO timing: $delay_cells delay cells at ends under the hold margin"
 
