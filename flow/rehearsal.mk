@@ -10,7 +10,7 @@
 # the release's final DEF under [frozen] and runs its layout, decks and
 # timing groups.
 
-.PHONY: rehearsal rehearsal-head rehearsal-top rehearsal-edits
+.PHONY: rehearsal rehearsal-head rehearsal-top rehearsal-edits rehearsal-spares
 
 REHEARSAL_CHECKS := frozen,layout,decks,timing
 
@@ -71,4 +71,17 @@ rehearsal-top: $(TOP_BUILD)/rehearsal/tae_top.def
 	signoff run signoff/tae_top_rehearsal.toml -D layout=rehearsal --only $(REHEARSAL_CHECKS) \
 	    -j $(SIGNOFF_JOBS) --out build/signoff/tae_top_rehearsal
 
-rehearsal: rehearsal-head rehearsal-top
+# The spares that the edits used are left out of the tie and open-output
+# items; every other spare must still pass.
+rehearsal-spares: $(HEAD_BUILD)/rehearsal/tae_head.def $(TOP_BUILD)/rehearsal/tae_top.def
+	@mkdir -p $(SPARE_BUILD)
+	@status=0; for level in tae_head tae_top; do \
+	  build=build/$$level; \
+	  $(PYTHON) scripts/check_spares.py --level $$level --def $$build/rehearsal/$$level.def \
+	    --netlist $$build/rehearsal/$$level.v --content $(SPARE_CONTENT) --lef $(SPARE_LEFS) \
+	    --clusters $$(if [ $$level = tae_head ]; then echo $(SPARE_CLUSTERS_tae_head); else echo $(SPARE_CLUSTERS_tae_top); fi) \
+	    --used tests/cases/rehearsal_$$level.eco > $(SPARE_BUILD)/$${level}_rehearsal.txt || status=1; \
+	  cat $(SPARE_BUILD)/$${level}_rehearsal.txt; \
+	done; exit $$status
+
+rehearsal: rehearsal-head rehearsal-top rehearsal-spares

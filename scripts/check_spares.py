@@ -110,6 +110,7 @@ class Layout:
         self.doubled = []
         self.clusters = {}
         self.stray = []
+        self.used = set()
 
 
 def declared_count(text, section):
@@ -333,7 +334,7 @@ def check_ties(report, level, layout, slots):
             if index >= len(slots):
                 continue
             for pin in input_pins(layout.macros[component.master]):
-                if pin == CLOCK_PIN:
+                if pin == CLOCK_PIN or (component.name, pin) in layout.used:
                     continue
                 inputs += 1
                 expected = f"{prefix}_{'hi' if pin in slots[index].high_pins else 'lo'}"
@@ -455,6 +456,26 @@ def check_flop_reach(report, level, layout, reach):
                  if registers and not faults else listed(faults) or "no register")
 
 
+def read_used(path):
+    """Spare pins that an edit list moves: INSTANCE PIN NET a line."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"edit list {path}: {error.strerror}")
+    used = set()
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3:
+            raise Unreadable(f"edit list {path}: not INSTANCE PIN NET: {line}")
+        if SPARE_NAME.match(words[0]):
+            used.add((words[0], words[1]))
+    if not used:
+        raise Unreadable(f"edit list {path}: no spare pin is edited")
+    return used
+
+
 def check_open_outputs(report, level, layout):
     faults = []
     outputs = 0
@@ -463,6 +484,8 @@ def check_open_outputs(report, level, layout):
         if macro.kind in TIE_KINDS:
             continue
         for pin in output_pins(macro):
+            if (component.name, pin) in layout.used:
+                continue
             outputs += 1
             net = layout.net_of.get((component.name, pin))
             if net is not None and len(layout.members[net]) > 1:
@@ -591,6 +614,7 @@ def main():
     parser.add_argument("--share-max", type=float, default=SHARE_MAX, help="largest spare share in percent")
     parser.add_argument("--reach", type=float, default=REACH_UM, help="largest distance to a cluster in um")
     parser.add_argument("--clusters", type=int, default=0, help="clusters that the level must hold")
+    parser.add_argument("--used", help="edit list of a fix, whose edited spare pins are not held to ties")
     parser.add_argument("--list", help="spare list to write (CSV)")
     parser.add_argument("--make-bad", nargs=2, metavar=("KIND", "OUTPUT"),
                         help="write a bad copy of the DEF: removed-cluster or open-input")
@@ -616,6 +640,9 @@ def main():
         slots = read_content(arguments.content, macros)
         layout = read_layout(arguments.layout, macros)
         netlist = read_netlist(arguments.netlist)
+        if arguments.used:
+            layout.used = read_used(arguments.used)
+            print(f"INFO  {level + ' used spares':<28} {len(layout.used)} pins edited by {arguments.used}")
 
         check_content(report, level, layout, slots, arguments.content, arguments.clusters)
         check_share(report, level, layout, arguments.share_min, arguments.share_max)
