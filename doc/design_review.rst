@@ -13,7 +13,9 @@ Ionian-TAE design review
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, and its clock gating again when the top's
 data registers were gated for release 1.1 (third review, against the
-requirements and the changed Section 3.4 alone). The reviews worked concrete cases through
+requirements and the changed Section 3.4 alone). Later reviews took one
+change each, and the sixth took the spare-cell section of release 2.1
+before the layout was signed off. The reviews worked concrete cases through
 the plan and kept only faults that they could show with a failing case.
 The first review covered ordinary operation, limits and mode changes, and
 budgets. The second covered the bias tile hand-over between heads, the
@@ -217,3 +219,40 @@ R-48   IR figures named no level or rail               minor      Section 6.4 na
 R-49   The row period's clock was not stated           minor      Section 6.5: 132,110 cycles at 0.9375 ns        sign-off ``bench`` (workload)
 R-50   Release or ECO was not stated                   minor      Section 6.5: release 2.0, built from the RTL    README, release section
 =====  ==============================================  =========  ==============================================  ====================================
+
+The findings of the sixth review, on the spare cells of release 2.1
+(specification, Section 7), are listed below. The reviewer was given the
+requirements, that section and the sections it refers to, read the cluster
+content and the flow's settings, and worked three cases through it with
+the nets and places of the layouts of run R107: a fix in the register
+node, a fix of an enable compare in the partition's controller and a new
+register with a synchronous reset. No timing was run for the cases.
+
+=====  ==============================================  =========  ==============================================  ====================================
+Row    Failing case                                    Severity   Fix                                             Cover
+=====  ==============================================  =========  ==============================================  ====================================
+R-51   A fix that needs registers on ``ring_clk``      serious    A regular cluster within the radius of a        spare check, flop reach by clock
+       found only the register node's extra cluster,              ``ring_clk`` register puts its second scan      (ring registers at most 15.1 um from
+       three flip-flops about 70 um from some of the              flip-flop on ``ring_clk``: six spare            a ring spare, R112 layouts)
+       node's ring registers                                      flip-flops on that clock (Section 7.3)
+R-52   An edit on a spare is refused by the kept       moderate   Section 7.7 states that the step lifts and      rehearsal at both levels (sign-off
+       dont_touch, and nothing said how the result                restores dont_touch, how the result is          ``frozen``), ``make
+       is compared; the spare check would fail any                compared, that no spare gate goes on a clock    rehearsal-spares``
+       fix                                                        net, and that the check takes the edit list
+R-53   A ``ring_clk`` register built with the core     moderate   Section 7.5 names the reset of each domain and  top rehearsal (ring reset); no bench
+       reset keeps running in a ring reset alone                  takes the nearest net of its tree with the      run of a fixed netlist
+                                                                  needed polarity
+R-54   ``AND2`` of the next value and the reset gives  minor      Section 7.5 gives the recipes in terms of       rehearsal edit lists (spare NAND
+       ``QN`` = 1 in reset                                        ``QN``: a spare ``NAND2x1``, or ``SETN`` for    into a spare scan flip-flop)
+                                                                  the asynchronous flip-flop
+R-55   A spare spliced into a chain on another leaf    moderate   Section 7.6: splice on the spare's own leaf or  not rehearsed: the rehearsal joins
+       or tree misses hold in shift, with no delay                tree, an ``HB4xp67`` in every cluster, hold at  no chain
+       cell to hand                                               FF in both modes signed off after the change
+R-56   The section gave no cost against release 2.0   minor      Section 7.7 gives cells, area, utilization,     own checks and sign-off runs of
+                                                                  power, drop, tree and hold cells and slack      both levels (runs record)
+=====  ==============================================  =========  ==============================================  ====================================
+
+The review also noted, outside the section, that the first synchronizer
+stage of STATUS bit 0 in the register node stands 57 um from its second
+stage. Synchronizer MTBF is not computed (Section 6.7), so this stays an
+open observation.

@@ -63,7 +63,21 @@ File                        Written by                                   Content
                             ``scripts/handoff_sdc.tcl``
 ``<level>_shift.sdc``       ``write_sdc`` in                             shift-mode constraints, values resolved
                             ``scripts/handoff_sdc.tcl``
+``<level>_spares.csv``      ``scripts/check_spares.py`` from the final   spare cells: instance, cell, place (lower
+                            DEF, once the spare check passes             left, um), orientation and cluster
 ==========================  ===========================================  ============================================
+
+The spare lists serve a later fix in the metal layers alone
+(specification, Section 7). Each level carries clusters of 20 spare
+cells, 20 in the partition and 23 in the top, with every cell of the
+function within 30 um of one. A fix picks its cells from the list by
+place and cluster, and its edit list is applied by the flow's metal-only
+ECO step. The spares are outside the scan chains, their flip-flops are
+sinks of the level's clock tree, and their inputs are tied and their
+outputs open in the hand-off netlists. A change of the partition in
+metal alone keeps its pins and outline, as the rehearsal's sign-off
+compared them (runs R115 and R116), so the top takes its new views and
+GDS without a change of its own floorplan.
 
 The corners ``<c>`` are ``slow`` (SS, 0.63 V, 100 C), ``typ`` (TT, 0.70 V,
 25 C) and ``fast`` (FF, 0.77 V, 0 C). Each timing view is written in a

@@ -759,3 +759,187 @@ The crossing bounds between ``clk`` and ``ring_clk`` are one core period
 sign-off. Synchronizer MTBF at the new period was not computed. The
 bench's netlist runs are zero-delay, so the STATUS clear run's edge count
 was not checked with cell delays.
+
+7 Spare cells
+=============
+
+7.1 Purpose
+-----------
+
+Both levels carry spare cells, so that a late fix of the logic can be
+made in the metal layers alone. The spares are not part of the RTL or of
+the synthesized netlist, which stay those of release 2.0. The layout flow
+creates them after global placement and before the clock tree, in
+clusters of fixed content, and every later stage keeps them. A fix
+reconnects spares to existing nets and routes the changed nets again,
+which leaves every cell, its place and the fill unchanged.
+
+7.2 Cluster content
+-------------------
+
+The content of a cluster follows from the cells that release 2.0's final
+netlists use in control logic. The count takes the fan-in cones of the
+registers of at most 16 bits outside the score, softmax and value units
+and the output unit's divide and merge pipeline, back to the nearest
+register, clock gate, SRAM or port: 338 registers and 1,548 cells in the
+partition, 380 registers and 2,134 cells in the top
+(``scripts/spare_mix.py``). The largest shares are the scan flip-flop
+``SDFHx1`` (18% and 16%), ``INVx1`` (18% and 16%), ``AO32x1`` (10% and
+9%) and ``AND2x2`` (7% and 4%). Hold delay cells make up 5% of the
+partition's cones and 10% of the top's. A cluster holds the 20 cells
+listed below, all of them LVT like the registers.
+
+===================  =====  ==============================================================
+Cell                 Count  Reason
+===================  =====  ==============================================================
+``SDFHx1``           2      the registers' flip-flop; a synchronous reset is a gate before D
+``DFFASRHQNx1``      1      the reset synchronizers' flip-flop, with asynchronous set and reset
+``INVx1``            2      the most common control cell; polarity fixes
+``AND2x2``           2      enables and reset terms
+``AO32x1``           1      the mapped form of an enabled two-input select
+``AO21x1``           1      set or hold terms
+``NAND2x1``          1      a synchronous reset in front of a flip-flop (Section 7.5)
+``NOR2x1``           1      inverting OR; any function with inverters
+``OR2x2``            1      wake and request terms
+``AOI21x1``          1      inverting AND-OR in one stage
+``OAI21x1``          1      inverting OR-AND in one stage
+``OAI22x1``          1      inverting select in one stage (3% of the top's control cells)
+``XOR2x2``           1      compares, parity and count terms
+``BUFx4``            1      drive for a long or heavy net
+``HB4xp67``          1      hold delay on a new scan link or a new short path
+``TIELOx1``          1      ties every spare input low
+``TIEHIx1``          1      ties the asynchronous flip-flop's set and reset inactive
+===================  =====  ==============================================================
+
+A two-input select with both selects given uses ``AO32x1`` with one input
+moved to the cluster's ``TIEHIx1`` net. No clock gate is kept spare. A
+spare flip-flop gets its clock from the tree it already sits on (Section
+7.5), and a fix that needs a gated register uses an enable in front of D
+instead.
+
+7.3 Amount and spread
+---------------------
+
+The clusters are placed from the floorplan. The rows form rectangular
+regions: the partition's core, the top's two logic strips beside the bias
+SRAM columns and the channel across the top between the northern and
+southern partitions. Each region, narrowest first, is covered by an even
+grid of clusters, so that every row point lies within 26 um (Manhattan)
+of a cluster's centre. The remaining 4 um of the 30 um reach cover the
+legalization of the cluster's cells and their own extent. The partition's
+core, 58.75 um wide, takes two columns of eight clusters. The top's
+channel takes six clusters and its strips eight each.
+
+Fixes are likeliest in the units that hold the control state, so each of
+them gets one more cluster at its cells' centre after global placement.
+In the partition these are ``head_ctrl`` (the key and tile sequencer),
+``head_load`` (slots, headers and the input handshake), ``head_out``
+(issue, divide control and the result handshake) and ``softmax_unit``
+(the one-cycle running-max loop). In the top the register node gets one
+more cluster, whose flip-flops are all on ``ring_clk``. The counts of
+each level are given below.
+
+=========  ========  ===========  ============  ==========================
+Level      Regular   Extra        Spare cells   Share of the level's cells
+=========  ========  ===========  ============  ==========================
+Partition  16        4            400           1.1%
+Top        22        1            460           1.9%
+=========  ========  ===========  ============  ==========================
+
+The shares are counted over the placed standard cells of the final
+layout, fill, taps and macros excluded. The ring-clock registers of the
+register node lie along the channel, so a regular cluster within the
+radius of a ring-clock register puts its second ``SDFHx1`` on
+``ring_clk``. Three channel clusters do so, which gives the top six spare
+flip-flops on ``ring_clk`` (five with scan) and 63 on ``clk``, and every
+register has a spare flip-flop of its own clock within 30 um.
+
+7.4 Connection
+--------------
+
+Every input of a spare gate or flip-flop is tied to its cluster's
+``TIELOx1``, except the asynchronous flip-flop's ``SETN`` and ``RESETN``,
+which are tied to its ``TIEHIx1``. Every output is left open. The gates,
+the tie cells and the two tie nets of each cluster are marked dont_touch,
+so that the tree, repair, scan restitching and timing ECO stages keep
+them. The flip-flops are left free, because the tree builder refuses a
+dont_touch sink. Nothing reads a spare flip-flop, so no repair changes it.
+Cells are named ``spare_cKK_NN`` (cluster KK, cell NN in the order of
+``flow/common/spare_cluster.txt``), and the tie nets ``spare_cKK_lo`` and
+``spare_cKK_hi``.
+
+7.5 Clock and reset of a spare flip-flop
+----------------------------------------
+
+The clock pin of every spare flip-flop is connected before the tree is
+built: in the partition to the clock pin's net, ahead of the clock gates,
+and in the top to the core clock or to ``ring_clk`` after their scan clock
+multiplexers (Section 7.3). Each spare flip-flop is therefore a sink of
+the tree from the start, and a fix that uses it changes no clock net,
+adds no cell or sink to the tree and moves no tree buffer. No spare gate
+may be placed on a clock net, because that adds a cell to the tree. The
+price is the clock pin power of the spare flip-flops, which toggle in
+idle as well, and the tree buffers that serve them (Section 7.7).
+
+The registers of both levels have synchronous resets, built in logic
+ahead of D, and each clock domain has its own reset: ``rst_n`` inside the
+partition, the synchronized core reset for ``clk`` in the top and the
+synchronized ring reset for ``ring_clk``. The kit's flip-flops have
+``QN`` only, so a register that must read 0 in reset takes D from a spare
+``NAND2x1`` of the inverse of its next value and the domain's reset, or
+from an ``AND2x2`` followed by a spare ``INVx1``. The reset is taken from
+the nearest net of that reset's buffer tree that carries it active low.
+A register that needs an asynchronous reset uses the spare
+``DFFASRHQNx1`` in the top: ``RESETN`` low forces ``QN`` to 1, so a
+register that must read 0 takes the reset on ``SETN`` and its D inverted.
+Its reset comes from the domain's reset port net, as the synchronizers'
+does. The partition has no asynchronous reset net, so there this
+flip-flop serves as a non-scan register with set and reset tied inactive.
+
+7.6 Scan
+--------
+
+The spare flip-flops are not in the scan chains: ``SI`` and ``SE`` are
+tied low like every other input. The chains, their lengths and balance,
+their inversion and the shift simulation are those of a layout without
+spares. A register that a fix builds from a spare ``SDFHx1`` is joined to
+a chain in the same metal change, between two stages on the spare's own
+clock leaf where there are such stages, and otherwise on its own tree
+(a ``ring_clk`` spare ahead of a ``ring_clk`` stage). The link from the
+previous stage's ``QN`` moves to the spare's ``SI``, the spare's ``QN``
+drives the next stage's ``SI``, and ``SE`` moves to the group's retimed
+scan enable. The cluster's ``HB4xp67`` serves where the new link needs
+hold delay, and hold at FF in both modes is signed off after the change.
+The chain grows by one stage and inverts once more. The shift simulation
+traces the chains from the netlist, so only the chain table of the scan
+specification (Section 2) changes with the fix. A register made from
+``DFFASRHQNx1`` is not scanned, like the reset synchronizers, and is added
+to the scan specification's list of registers outside the chains.
+
+7.7 Metal-only change, checks and cost
+--------------------------------------
+
+A fix is a list of edits, one per pin: the instance, the pin and the net
+that it joins, where a new net is created by its name. The flow's
+metal-only ECO step (``flow/common/eco_metal.tcl``) takes the list and the
+routed database, lifts dont_touch from the edited spares and tie nets for
+the edit and sets it again, disconnects and connects the pins, removes
+the wires of every changed net and routes those nets again. It refuses to
+add, move, resize or remove a cell and keeps the fill. The change is
+signed off against the release's final layout with the sign-off command's
+``frozen`` check, which keeps the base layers (the same cells in the same
+places, fill included), the placement, the pins, the outline and the
+clock tree's cells, places and sinks, together with its layout, decks and
+timing groups.
+
+The project's spare check reads the final DEF and netlist of each level
+and reports the number of clusters and their content, the share of
+spares, the reach (the farthest cell of the function from its nearest
+cluster, and the farthest register from a spare flip-flop of its own
+clock), the ties, the spare flip-flops' clock nets and the open outputs.
+A spare that a fix has used no longer has tied inputs and an open output,
+so after a real fix the check is given the edit list and the list of
+spares shrinks by the cells that the fix used.
+
+The cost of the spares at each level is given below, against release
+2.0.

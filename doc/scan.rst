@@ -18,7 +18,11 @@ difference in clock insertion delay between groups. Every register of the
 engine is a scan flop on one of the chains, except the five scan enable
 registers (one in the top and one in each partition) and the four stages of
 the top's two reset synchronizers, whose asynchronous clear has no scan
-flop in the kit.
+flop in the kit. The spare flip-flops of release 2.1 (60 in each
+partition and 69 in the top, specification, Section 7) are outside the
+chains as well, with ``SI`` and ``SE`` tied low. A register that a fix
+builds from a spare joins a chain in that fix, and one built from a spare
+``DFFASRHQNx1`` stays outside the chains like the reset synchronizers.
 
 The groups and their clocks are listed below. The scan flop counts are the
 sums of the chain lengths traced in the final netlists of release 2.0
