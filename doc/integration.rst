@@ -19,12 +19,13 @@ north edge and the results leave on the south edge. The ring ports,
 ``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
 M4, M5 and M7, and the power pins on M9.
 
-Release 2.0 is the 1,066.6 MHz speed grade: ``clk`` runs at 0.9375 ns,
-ports, pins and supplies are release 1.2's, and the outline is 2.592 um
-wider (Section 9). Release 2.0 is commit 1ac4715. Both levels are signed
-off at that period in whole runs (runs R98 and R102) and under the
-release bars on a clean checkout of that commit (run R104), which rebuilt
-the layouts byte for byte.
+Release 2.1 is release 2.0 with spare cells at both levels, for fixes in
+the metal layers alone (Sections 2 and 9). Its ports, pins, outline,
+supplies and budgets are release 2.0's, and ``clk`` runs at 0.9375 ns.
+Both levels are signed off at that period in whole runs (runs R113 and
+R114). Figures of the layouts are release 2.1's where a run of release
+2.1 gave them (runs R112 to R117), and release 2.0's otherwise, marked
+by their runs.
 Figures are marked with the run that gave them, and Section 8 lists
 those that are estimates. Figures of analyses that were not repeated are
 marked as an earlier release's. The clock insertion at the stream port
@@ -184,25 +185,26 @@ The port budgets count from the mean clock arrival at the top's port
 registers, so the chip's tree must deliver ``clk`` to the engine's ``clk``
 pin early by that insertion delay relative to the registers at the other
 end of each stream. The insertion delays at SS in function mode are given
-below (run R96, late arrival after the ``clk`` port).
+below (run R117, late arrival after the ``clk`` port). The partitions'
+counts include their 60 spare flip-flops.
 
 =========================  =====  ========  =========  ========
 Registers                  Count  Min (ps)  Mean (ps)  Max (ps)
 =========================  =====  ========  =========  ========
-stream port registers      1439   456.2     471.0      501.7
-every top register         5973   446.3     463.4      503.3
-``u_head0`` registers      6312   449.1     458.7      468.9
-``u_head1`` registers      6312   456.8     466.4      476.6
-``u_head2`` registers      6312   449.0     458.6      468.8
-``u_head3`` registers      6312   421.7     431.3      441.4
+stream port registers      1439   419.7     433.8      465.0
+every top register         6036   407.3     427.6      495.4
+``u_head0`` registers      6372   411.2     421.2      433.3
+``u_head1`` registers      6372   472.6     482.7      494.9
+``u_head2`` registers      6372   411.8     421.8      433.9
+``u_head3`` registers      6372   441.7     451.7      463.8
 =========================  =====  ========  =========  ========
 
-The chip's tree must therefore match an insertion of 471 ps at SS at the
+The chip's tree must therefore match an insertion of 434 ps at SS at the
 engine's stream port registers. The specification's limit of 250 ps there
 is missed, because the top's tree balances the port registers to the
 partitions. The written function-mode SDC names as the reference of the
 budgets the top register nearest the mean arrival of all the top's
-registers, which lies about 8 ps before the port registers' mean.
+registers, which lies about 6 ps before the port registers' mean.
 
 3.3 Port budgets
 ----------------
@@ -290,23 +292,24 @@ bumps          21 VDD and 21 VSS, 16 um pads
 
 The wider outline of release 2.0 takes a sixth column of bumps (release
 1.2 had 5 columns, 18 VDD and 17 VSS). The static drop is given below
-(run R96, typical corner, at 0.70 V), as the sum of both levels at 1.25
+(run R117, typical corner, at 0.70 V), as the sum of both levels at 1.25
 times the peak power of the workload run at 0.9375 ns, against 3% per
-rail.
+rail. The partitions' share of the VSS drop, 0.515% at peak, is over the
+specification's split of 0.5% (``signoff/pending``).
 
 ==========================  ===========  ===========
 Figure                      Function     Shift
 ==========================  ===========  ===========
-static drop, VDD            2.39%        0.56%
-static drop, VSS            2.16%        0.29%
+static drop, VDD            2.34%        0.56%
+static drop, VSS            2.27%        0.29%
 ==========================  ===========  ===========
 
-Sign-off measures 61.37 mW in each partition (run R98) and 336.03 mW in
-the top with its partitions (run R99) at the peak window. These figures
+Sign-off measures 61.19 mW in each partition (run R113) and 335.56 mW in
+the top with its partitions (run R114) at the peak window. These figures
 assume 8.0 mW for each SRAM while it is read or written (7 mW at 937.5
 MHz, scaled by the clock) and 0.3 mW while it is idle, with every SRAM
 idle in shift. A drop map of each level and mode, drawn from the analyses
-of R96, is given in the IR record (Idle power and static IR drop, Drop
+of R117, is given in the IR record (Idle power and static IR drop, Drop
 maps).
 
 6 Timing of the partition abstract
@@ -420,6 +423,16 @@ abstract differences (Section 6)        run R97, the SRAM's typical view
 
 9 Releases
 ==========
+
+Release 2.1 adds spare cells: 20 clusters of 20 cells in the partition
+and 23 in the top, outside the scan chains, with their flip-flops on the
+clock trees, listed in the hand-off (Section 2). For chip integration the
+views change in every figure that the layouts set, and the ports, pin
+edges, pin order, outline, supplies, bump grid and budgets are release
+2.0's. The clock insertion at the stream port registers is 420 to 465 ps
+at SS (run R117; 456 to 502 ps in release 2.0), still over the
+specification's 250 ps. The synthesized netlists of both levels are
+release 2.0's byte for byte. Its release run is R119.
 
 Release 2.0 is the 1,066.6 MHz speed grade. For chip integration the
 changes are the clock, ``clk`` at 0.9375 ns, with every port budget in ns

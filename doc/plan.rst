@@ -942,4 +942,30 @@ so after a real fix the check is given the edit list and the list of
 spares shrinks by the cells that the fix used.
 
 The cost of the spares at each level is given below, against release
-2.0.
+2.0, from the final layouts (runs R113, R114 and R117). The spares
+themselves take 53.4 um2 in the partition and 61.4 um2 in the top; the
+other differences come from the tree, repair and ECO stages, which ran
+again around them.
+
+============================  =====================  =====================  =====================  =====================
+Figure                        Partition, 2.1         Partition, 2.0         Top, 2.1               Top, 2.0
+============================  =====================  =====================  =====================  =====================
+Placed standard cells         36,450                 36,341                 24,367                 24,069
+Cell area                     5,560.7 um2            5,536.7 um2            3,794.4 um2            3,786.6 um2
+Placed utilization            54.7%                  54.1%                  \-                     \-
+Clock tree buffers            210                    247                    472                    377
+Hold buffers and ECO cells    490                    502                    3,193                  2,359
+Leakage at TT                 0.583 mW               0.583 mW               1.085 mW               1.098 mW
+Clock power at TT             3.055 mW               3.250 mW               1.292 mW               1.071 mW
+Setup at SS                   +18.5 ps               +22.0 ps               +15.3 ps               +13.4 ps
+Hold at FF                    +9.1 ps                +7.5 ps                +11.0 ps               +11.7 ps
+IR at peak, sign-off          0.27% VDD, 0.42% VSS   0.38% VDD, 0.36% VSS   1.49% VDD, 1.37% VSS   1.49% VDD, 1.37% VSS
+============================  =====================  =====================  =====================  =====================
+
+For the engine, standard-cell power in idle rose from 6.077 to 6.847 mW,
+10.8% of the peak against 9.5% (limit 15%). The spare flip-flops' clock
+pins and their tree buffers account for it: each partition's idle power
+rose from 1.108 to 1.240 mW, and the top's, with 95 more tree buffers,
+from 1.643 to 1.888 mW. The engine's static
+drop at 1.25 times peak is 2.34% on VDD and 2.27% on VSS in function
+mode, against 2.39% and 2.16%.

@@ -4,33 +4,33 @@ tae_head,bench_idle_start_ns,250310
 tae_head,bench_peak_end_ns,156724
 tae_head,bench_peak_start_ns,149040
 tae_head,bench_row_cycles,132113
-tae_head,cell_area_um2,5536.67
+tae_head,cell_area_um2,5560.74
 tae_head,core_area_um2,10136.5
 tae_head,die_area_um2,17621.3
 tae_head,excepted_endpoints,0
 tae_head,exceptions,3
-tae_head,hold_slack_ns,0.007452
+tae_head,hold_slack_ns,0.009134
 tae_head,period_ns,0.9375
-tae_head,power_mw,61.374
-tae_head,setup_slack_ns,0.022003
+tae_head,power_mw,61.1914
+tae_head,setup_slack_ns,0.018493
 tae_head,synth_cells,32809
 tae_head,timed_endpoints,39293
-tae_head,wire_length_um,242650
+tae_head,wire_length_um,241193
 tae_top,bench_idle_end_ns,253124
 tae_top,bench_idle_start_ns,250310
 tae_top,bench_peak_end_ns,156724
 tae_top,bench_peak_start_ns,149040
 tae_top,bench_row_cycles,132113
-tae_top,cell_area_um2,3786.57
+tae_top,cell_area_um2,3794.4
 tae_top,core_area_um2,95836.1
 tae_top,die_area_um2,97193.8
 tae_top,excepted_endpoints,168
 tae_top,exceptions,16
-tae_top,hold_slack_ns,0.011686
+tae_top,hold_slack_ns,0.011017
 tae_top,max_delays_ns,12.8125
 tae_top,period_ns,0.9375
-tae_top,power_mw,336.027
-tae_top,setup_slack_ns,0.013407
+tae_top,power_mw,335.559
+tae_top,setup_slack_ns,0.015348
 tae_top,synth_cells,14791
 tae_top,timed_endpoints,36244
-tae_top,wire_length_um,478518
+tae_top,wire_length_um,476653

@@ -17,6 +17,7 @@ import pya
 SRAM_MACRO = "fakeram_256x128"
 PARTITION_MACRO = "tae_head"
 CLOCK_TREE = re.compile(r"^clkbuf_")
+SPARE = re.compile(r"^spare_c\d+_\d+$")
 PHYSICAL = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_|DECAP)")
 
 ORIENTS = {"N": pya.Trans.R0, "S": pya.Trans.R180, "W": pya.Trans.R90, "E": pya.Trans.R270,
@@ -28,6 +29,7 @@ TOP_GROUPS = [
     ("result merge",        ["u_result_merge"],                0x009e73),
     ("register node",       ["u_reg_node"],                    0xcc79a7),
     ("clock tree, reset",   ["u_clock_reset"],                 0xd55e00),
+    ("spare cells",         [],                                0x000000),
     ("other cells",         [],                                0xa8a8a8),
 ]
 
@@ -38,6 +40,7 @@ HEAD_GROUPS = [
     ("u_softmax", ["u_softmax"], 0xd55e00),
     ("u_value",   ["u_value"],   0x009e73),
     ("u_out",     ["u_out"],     0x56b4e9),
+    ("spares",    [],            0x000000),
     ("others",    [],            0xa8a8a8),
 ]
 
@@ -188,8 +191,12 @@ def assign_groups(cells, nets, groups, clock_group):
     named without hierarchy takes the group that most of its neighbours on
     short signal nets carry, one ring of neighbours per pass."""
     group = {}
+    spare_group = next(index for index, (label, prefixes, colour) in enumerate(groups)
+                       if label.startswith("spare"))
     for name in cells:
-        if clock_group is not None and CLOCK_TREE.match(name):
+        if SPARE.match(name):
+            group[name] = spare_group
+        elif clock_group is not None and CLOCK_TREE.match(name):
             group[name] = clock_group
         else:
             seed = prefix_group(name, groups)
