@@ -248,7 +248,7 @@ R-54   ``AND2`` of the next value and the reset gives  minor      Section 7.5 gi
 R-55   A spare spliced into a chain on another leaf    moderate   Section 7.6: splice on the spare's own leaf or  not rehearsed: the rehearsal joins
        or tree misses hold in shift, with no delay                tree, an ``HB4xp67`` in every cluster, hold at  no chain
        cell to hand                                               FF in both modes signed off after the change
-R-56   The section gave no cost against release 2.0   minor      Section 7.7 gives cells, area, utilization,     own checks and sign-off runs of
+R-56   The section gave no cost against release 2.0    minor      Section 7.7 gives cells, area, utilization,     own checks and sign-off runs of
                                                                   power, drop, tree and hold cells and slack      both levels (runs record)
 =====  ==============================================  =========  ==============================================  ====================================
 

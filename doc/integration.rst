@@ -23,7 +23,8 @@ Release 2.1 is release 2.0 with spare cells at both levels, for fixes in
 the metal layers alone (Sections 2 and 9). Its ports, pins, outline,
 supplies and budgets are release 2.0's, and ``clk`` runs at 0.9375 ns.
 Both levels are signed off at that period in whole runs (runs R113 and
-R114). Figures of the layouts are release 2.1's where a run of release
+R114) and under the release bars on a clean checkout of commit f2d2b14,
+which is release 2.1 (run R119). Figures of the layouts are release 2.1's where a run of release
 2.1 gave them (runs R112 to R117), and release 2.0's otherwise, marked
 by their runs.
 Figures are marked with the run that gave them, and Section 8 lists
@@ -432,7 +433,11 @@ edges, pin order, outline, supplies, bump grid and budgets are release
 2.0's. The clock insertion at the stream port registers is 420 to 465 ps
 at SS (run R117; 456 to 502 ps in release 2.0), still over the
 specification's 250 ps. The synthesized netlists of both levels are
-release 2.0's byte for byte. Its release run is R119.
+release 2.0's byte for byte. Release 2.1 is commit f2d2b14. Its views are
+built by ``make signoff`` and ``make handoff`` in a clean checkout of
+that commit, which ran in run R119 (41 minutes 58 seconds), rebuilt the
+layouts whose figures this document gives byte for byte, and gave
+SIGNOFF PASS on both levels under the release bars.
 
 Release 2.0 is the 1,066.6 MHz speed grade. For chip integration the
 changes are the clock, ``clk`` at 0.9375 ns, with every port budget in ns

@@ -201,7 +201,36 @@ A clean clone of commit 73e3b00 ran ``.ci/run`` with an environment of
 steps passed, among them the top's placement check on the good shift SDC
 and its failure on the one without scan input delays.
 
-10 Not checked
+10 Release run (R119)
+=====================
+
+Release 2.1 is commit f2d2b14. A clean checkout of it beside the
+specification's lock, with an empty build folder and an environment of
+``PATH`` and an empty ``HOME`` alone, ran::
+
+    make -j3 -k signoff handoff SIGNOFF_JOBS=8 NUM_CORES=6 SIGNOFF_FLAGS=--release
+
+in 41 minutes 58 seconds. Its synthesized netlists, final DEFs and final
+netlists of both levels are those of the working build behind the
+figures (R112) byte for byte. Under the release bars::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition passed lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, goals and record (19 of 19
+figures), and the top the same with levels (record 20 of 20). The lock
+check compared the specification's files in both runs. The own checks
+passed 10 of 12 steps, and failed on the two pending items alone (clock
+insertion, the partitions' IR share), which left make's exit status at
+2 under ``-k``. The hand-off wrote all 29 views, the two spare lists
+among them; its ``SHA256SUMS`` has the checksum 499153be80a47904.
+
+11 Not checked
 ==============
 
 - A scan splice of a spare flip-flop and the hold of such a link were
@@ -211,3 +240,10 @@ and its failure on the one without scan input delays.
   no function that anything reads.
 - The spare check does not read dont_touch, which the DEF and netlist do
   not carry; the flow sets it and the rehearsal's step lifts it.
+- The hold classes' session reads the shift hold from
+  ``u_reg_node.out_word[0]`` to ``scan_out[2]`` as -2.2 ps (release 2.0:
+  +16.9 ps), against a capture reference of 253.0 ps, where sign-off
+  takes the top group's mean arrival at FF as 215.4 ps and reads no shift
+  hold under +11.0 ps (R114), and flat timing none under +10.1 ps
+  (R117). The session's reference was not traced further; its figure is
+  no check item.

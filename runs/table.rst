@@ -115,4 +115,5 @@ R115  8fe4991   tae_head  metal-only rehearsal            +18.5     0         +9
 R116  8fe4991   tae_top   metal-only rehearsal            +17.0     0         +11.0        \-        0    3,794.4     spares.rst
 R117  8fe4991   engine    own checks                      +15.3     0         +10.1        \-        \-   \-          spares.rst
 R118  73e3b00   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          spares.rst
+R119  f2d2b14   engine    release 2.1, release bars       +15.3     0         +11.0        \-        0    \-          spares.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
