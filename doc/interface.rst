@@ -226,8 +226,11 @@ follows no command is an idle word (``0x0000`` by convention).
 5.2 Registers
 -------------
 
-The registers of the node are listed below. A write to a read-only or
-unused address is ignored, and a read of an unused address returns 0.
+The registers of the node are listed below. The used addresses are 0x00
+to 0x05, and 0x06 to 0xFF are unused. A write to a read-only or unused
+address changes no register, and a read of an unused address returns 0.
+From ECO 2 on, a read or a write that the node executes at an unused
+address sets the address error bit of ``STATUS`` (Section 5.5).
 
 =======  ===============  ====  ========  ===============================================
 Address  Name             Mode  Reset     Function
@@ -236,7 +239,8 @@ Address  Name             Mode  Reset     Function
 0x01     ``CONTROL``      RW    0x0001    [0] gate enable
 0x02     ``SCORE_SCALE``  RW    0x1000    score scale ``S``
 0x03     ``BIAS_SCALE``   RW    0x0040    [7:0] bias scale ``B``
-0x04     ``STATUS``       RW1C  0x0000    [0] busy, [1] load framing error, [2] bias framing error
+0x04     ``STATUS``       RW1C  0x0000    [0] busy, [1] load framing error, [2] bias framing
+                                          error, [3] address error (ECO 2)
 0x05     ``ROWS``         RO    0x0000    rows completed, modulo 2^16
 =======  ===============  ====  ========  ===============================================
 
@@ -244,8 +248,9 @@ Address  Name             Mode  Reset     Function
 framing error bits stay set until a core reset or until they are cleared
 by a write to ``STATUS`` (Section 5.4). Writing ``STATUS`` changes no other
 bit, and ``busy`` is read-only. ``ROWS`` counts rows whose last result beat
-has left the result stream. ``STATUS`` and ``ROWS`` are taken from the core
-clock domain. A change in the core reaches a read whose data word arrives
+has left the result stream. Bits 0 to 2 of ``STATUS`` and ``ROWS`` are
+taken from the core clock domain, while bit 3 is held in the ring domain
+(Section 5.5). A change in the core reaches a read whose data word arrives
 at the node on the third ``ring_clk`` edge after the change, or on the
 fourth when the change falls within a synchronizer's setup window of a
 ``ring_clk`` edge.
@@ -269,9 +274,10 @@ can happen. No setting changes inside a row.
 
 From ECO 1 on, a write to ``STATUS`` clears each framing error bit whose
 data bit is 1 (bit 1 the load framing error, bit 2 the bias framing error).
-A data bit at 0 leaves its error bit as it is, and bits 0 and 3 to 15 of
-the data word are ignored. A write with bits 1 and 2 both at 0 has no
-effect at all and starts no handshake.
+A data bit at 0 leaves its error bit as it is, and bits 0 and 4 to 15 of
+the data word are ignored. Bit 3 clears the address error (Section 5.5)
+and has no part in the handshake. A write with bits 1 and 2 both at 0
+starts no handshake and leaves the framing error bits as they are.
 
 The clear crosses to the core domain with the settings (Section 5.3). The
 write leaves the clear pending in the ring domain and starts a settings
@@ -342,6 +348,64 @@ clear has been applied                               dropped or applied on the c
                                                      bit stays as it is
 ===================================================  ===========================================================
 
+5.5 Address error
+-----------------
+
+From ECO 2 on, bit 3 of ``STATUS`` records a command executed at an unused
+address, so that a mis-addressed command in a ring of engines can be seen.
+It is a ring-domain register, 0 after a ring reset and kept through a core
+reset. With ``E0`` the ``ring_clk`` edge on which the command's data word
+arrives at the node (the edge on which a write takes effect), the bit
+behaves as follows.
+
+- It is set on ``E0`` when the node executes a read or a write (done at 0
+  and hop count 0) at an address from 0x06 to 0xFF.
+- It is not set by a command at a used address, by a write to the
+  read-only ``ID`` or ``ROWS``, or by a command that the node passes on
+  (hop count above 0, or done at 1).
+- It is cleared on ``E0`` by a write to ``STATUS`` whose data bit 3 is 1.
+  A data bit 3 at 0 leaves it as it is.
+- Once set, it stays set through any number of later commands until it is
+  cleared or a ring reset acts.
+
+The read that sets the bit returns 0, as every read of an unused address
+does. A read of ``STATUS`` whose data word arrives on ``E1`` or later
+returns the bit as it stands after ``E0``. Since a command takes two
+words, the earliest such read is one whose command word arrives on
+``E1`` and whose data word arrives on ``E2``, so the command directly after
+the one that set or cleared the bit already sees the change.
+
+The clear of bit 3 is taken in the ring domain on the write's own edge.
+It starts no settings handshake, so a write of ``0x0008`` to ``STATUS``
+leaves the framing error bits and the core's settings untouched, while a
+write with bit 1 or 2 at 1 clears those bits and starts the handshake of
+Section 5.4 as before, whatever its bit 3. The cases in which the address
+error meets another event are listed below.
+
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+A set and a clear on one edge                        Not possible, since the set comes from a command at an
+                                                     unused address and the clear from a write to ``STATUS``,
+                                                     and each edge takes the data word of one command only
+A set and a read of ``STATUS`` on one edge           Not possible, for the same reason
+A clear on ``E0`` and a command at an unused         The bit is 1 after ``E2``, and a read whose data word
+address whose data word arrives on ``E2``            arrives on ``E4`` or later returns it
+A set on ``E0`` and a clear whose data word          The bit is 0 after ``E2``
+arrives on ``E2``
+A set on ``E0`` and a read of ``STATUS`` whose       The read returns bit 3 at 1
+data word arrives on ``E2``
+A write to ``STATUS`` with bits 1 to 3 at 1          Bit 3 is 0 after the write's edge. The framing error bits
+                                                     are cleared through the handshake of Section 5.4, so a
+                                                     read can return bit 3 cleared and bits 1 and 2 still set
+A read of an unused address                          The bit is set, and the read returns 0
+A command at an unused address on the ``ring_clk``   The ring reset acts first, and the bit is 0 after that
+edge on which a ring reset acts                      edge
+``ring_rst_n`` falls with the bit set                The bit is 0 from the first ``ring_clk`` edge after
+                                                     ``ring_rst_n`` falls
+``rst_n`` falls with the bit set                     The bit stays set, while bits 0 to 2 return to 0
+===================================================  ===========================================================
+
 6 Resets
 ========
 
@@ -353,7 +417,8 @@ clear has been applied                               dropped or applied on the c
 on the edge after ``rst_n`` falls. A result packet in progress is ended
 without its remaining beats. Every row in progress, the query slots, the
 tile buffers and the corner-turn buffer are cleared. The ring-domain
-registers keep their values. ``STATUS`` and ``ROWS`` return to 0.
+registers keep their values, the address error bit of ``STATUS`` among
+them. Bits 0 to 2 of ``STATUS`` and ``ROWS`` return to 0.
 
 After ``rst_n`` rises, the core domain leaves reset on the second rising
 edge of ``clk``, fetches the settings from the ring domain, and only then
