@@ -15,6 +15,7 @@ include tools/flow.mk
 -include flow/head.mk
 -include flow/top.mk
 -include flow/rehearsal.mk
+-include eco/eco2/eco2.mk
 
 # ----------------------------------------------------------------------------
 # The project's own checks
