@@ -33,7 +33,7 @@ hold_session = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_SPEF=$(3) HOLD_LIBS="$(HOLD_LIB
                HOLD_SDC_FUNC=$(4) HOLD_SDC_SHIFT=$(5) HOLD_REPORT=$(6) HOLD_ROWS=$(7) \
                HOLD_SRAM_MASTER=fakeram_256x128 HOLD_PARTITION_MASTER=tae_head \
                HOLD_LAYER_RC=flow/tae_top/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
-               $(FLAT_TIMER) scripts/hold_classes.tcl
+               FLAT_TIMER_TCL="$(FLAT_TIMER_TCL)" $(FLAT_TIMER) scripts/hold_classes.tcl
 
 # The layouts are read as they stand and never rebuilt from here, since
 # their own targets may be running. A change of content redoes the report.
@@ -46,7 +46,7 @@ $(HOLD_BUILD)/stamps/%: FORCE
 
 # The report is kept only when the script ends well, so that make runs a
 # failed one again.
-$(HOLD_BUILD)/%.rpt: $(HOLD_BUILD)/stamps/% scripts/hold_classes.tcl $$(HOLD_SDC_$$*) $$(HOLD_SHIFT_$$*)
+$(HOLD_BUILD)/%.rpt: $(HOLD_BUILD)/stamps/% scripts/hold_classes.tcl tools/sta.mk $$(HOLD_SDC_$$*) $$(HOLD_SHIFT_$$*)
 	@mkdir -p $(HOLD_BUILD)
 	@$(call hold_session,$*,$(call hold_db,$*),$(call hold_spef,$*),$(HOLD_SDC_$*),$(HOLD_SHIFT_$*),$@.new,$(@:.rpt=.csv)) \
 	    > $(HOLD_BUILD)/$*.log 2>&1; status=$$?; \

@@ -44,24 +44,21 @@ set partition  [required HOLD_PARTITION_MASTER]
 # Design at FF in both modes
 # ----------------------------------------------------------------------------
 
+# Timer settings from the tool's make include
+if {[info exists ::env(FLAT_TIMER_TCL)]} {
+    eval $::env(FLAT_TIMER_TCL)
+}
+
 define_corners fast
 foreach library $libraries {
     read_liberty -corner fast [readable $library]
 }
 read_db $database
 
-set ::clock_tree_built 1
 set_mode func
 define_scene func_fast -mode func -liberty $libraries
-read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 set_mode shift
 define_scene shift_fast -mode shift -liberty $libraries
-read_sdc $sdc_shift
-set_propagated_clock [all_clocks]
-set_mode func
 
 # A routed level has its extracted parasitics, a placed or globally routed
 # one estimated wires.
@@ -73,6 +70,22 @@ if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
     estimate_parasitics -placement
     set wires "estimated from placement"
 }
+
+# The wires go in ahead of the constraints, and after both scenes exist so
+# that both carry them. Each port budget refers to the register nearest the
+# mean clock arrival, which must be chosen on the wired tree, as sign-off
+# chooses it. Chosen without wires, the top's shift outputs referred to a
+# register 6 ps past the mean, whose late arrival stood at 255 ps.
+set ::clock_tree_built 1
+set_mode func
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_mode shift
+read_sdc $sdc_shift
+set_propagated_clock [all_clocks]
+set_mode func
 
 # ----------------------------------------------------------------------------
 # Classes
