@@ -484,3 +484,67 @@ and the ports, pins, outlines, budgets and supplies are unchanged.
 Release 1.0 is commit d2f90fc. Its views are built from that commit in a
 clean checkout, which ran in run R35. The repository holds no tags, so
 releases are named by their commits.
+
+10 Synchronizers
+================
+
+The ``STATUS`` bits, the ``ROWS`` count in Gray code and the settings
+handshake cross between ``clk`` and ``ring_clk`` through two-stage
+synchronizers in the register node, and each reset is released through
+one in the clock and reset block (Section 4). The settings words
+themselves cross held steady under the handshake. The partition holds no
+synchronizer. The top's 24 synchronizers are listed below, with the
+clock of their stages, the distance between the centres of the two stage
+cells in the final layout (Manhattan), and the setup slack from the
+first stage's clock pin through its output to the second stage's data
+pin at SS in function mode with the final parasitics, which is the time
+left for resolution (``make synchronizers`` on release 2.1's final
+layouts).
+
+=============================================  ============  =============  ==========
+Instance                                       Clock         Distance (um)  Slack (ps)
+=============================================  ============  =============  ==========
+``u_clock_reset.u_core_reset_sync``            ``clk``       54.6           742.6
+``u_clock_reset.u_ring_reset_sync``            ``ring_clk``  1.6            9,840.6
+``u_reg_node.g_rows_sync[0].u_rows_sync``      ``ring_clk``  6.4            9,850.8
+``u_reg_node.g_rows_sync[1].u_rows_sync``      ``ring_clk``  9.1            9,842.6
+``u_reg_node.g_rows_sync[2].u_rows_sync``      ``ring_clk``  15.3           9,836.1
+``u_reg_node.g_rows_sync[3].u_rows_sync``      ``ring_clk``  13.2           9,834.3
+``u_reg_node.g_rows_sync[4].u_rows_sync``      ``ring_clk``  2.0            9,851.0
+``u_reg_node.g_rows_sync[5].u_rows_sync``      ``ring_clk``  8.2            9,844.4
+``u_reg_node.g_rows_sync[6].u_rows_sync``      ``ring_clk``  5.1            9,845.8
+``u_reg_node.g_rows_sync[7].u_rows_sync``      ``ring_clk``  3.3            9,857.3
+``u_reg_node.g_rows_sync[8].u_rows_sync``      ``ring_clk``  6.1            9,852.0
+``u_reg_node.g_rows_sync[9].u_rows_sync``      ``ring_clk``  7.9            9,845.2
+``u_reg_node.g_rows_sync[10].u_rows_sync``     ``ring_clk``  4.6            9,855.2
+``u_reg_node.g_rows_sync[11].u_rows_sync``     ``ring_clk``  13.1           9,835.7
+``u_reg_node.g_rows_sync[12].u_rows_sync``     ``ring_clk``  4.7            9,849.7
+``u_reg_node.g_rows_sync[13].u_rows_sync``     ``ring_clk``  3.3            9,863.8
+``u_reg_node.g_rows_sync[14].u_rows_sync``     ``ring_clk``  5.0            9,853.6
+``u_reg_node.g_rows_sync[15].u_rows_sync``     ``ring_clk``  6.1            9,848.9
+``u_reg_node.g_status_sync[0].u_status_sync``  ``ring_clk``  1.2            9,866.0
+``u_reg_node.g_status_sync[1].u_status_sync``  ``ring_clk``  20.4           9,828.4
+``u_reg_node.g_status_sync[2].u_status_sync``  ``ring_clk``  13.2           9,838.8
+``u_reg_node.u_acknowledge_sync``              ``clk``       1.6            804.3
+``u_reg_node.u_changed_sync``                  ``clk``       15.6           766.8
+``u_reg_node.u_request_sync``                  ``ring_clk``  1.6            9,851.5
+=============================================  ============  =============  ==========
+
+The stages of the core reset synchronizer stand 54.6 um apart, where
+those of every other synchronizer stand at most 20.4 um apart. Its first
+stage reaches the second through an inverter that drives 8.4 fF, and its
+slack is 62 ps less than that of ``u_reg_node.u_acknowledge_sync``,
+whose stages are neighbours on the same clock. The next largest
+distance, 20.4 um, is that of ``STATUS`` bit 1 on the 10 ns ring clock,
+with 9,828.4 ps of slack. Both are open points for the next base-layer
+release, which should place the two stages of each synchronizer side by
+side. A release in the metal layers alone keeps every cell in place, so
+it cannot move them.
+
+``make synchronizers`` writes the table to ``build/sync/synchronizers.csv``
+and ``build/sync/synchronizers.txt``. It fails on a missing input, a
+count of synchronizers other than the level's own (24 in the top), a
+first stage without its second, a pair without a timed path, a placement
+line of the DEF that it cannot read, and a DEF whose placement differs
+from the timed database. ``make synchronizers-bad`` runs it on the top
+with a second-stage name that no register has, and it must fail.
