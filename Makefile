@@ -16,6 +16,7 @@ include tools/flow.mk
 -include flow/top.mk
 -include flow/rehearsal.mk
 -include eco/eco2/eco2.mk
+-include tools/eco2.mk
 
 # ----------------------------------------------------------------------------
 # The project's own checks
