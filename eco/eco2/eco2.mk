@@ -178,3 +178,30 @@ eco2-bench-released:
 	grep '^address_error: [0-9]* checks' $(ECO2_RELEASED_LOG); \
 	echo "release 2.1's RTL: $$lines address error check lines fail, $$others other error lines"; \
 	test "$$lines" -gt 0 && test "$$others" -eq 0 && test "$$failed" = "$$lines"
+
+# ----------------------------------------------------------------------------
+# Slack of the new and changed endpoints, a session a mode and corner
+# ----------------------------------------------------------------------------
+
+ECO2_PATH_RUNS := func_slow func_fast shift_slow shift_fast
+ECO2_LIBS_slow := $(SS_LIBS) $(HEAD_LIB_SLOW)
+ECO2_LIBS_fast := $(subst _SS_,_FF_,$(SS_LIBS)) $(HEAD_LIB_FAST)
+ECO2_SDC_func  := $(TOP_SDC)
+ECO2_SDC_shift := $(TOP_SHIFT_SDC)
+
+.PHONY: eco2-paths
+
+eco2-paths: $(ECO2_BUILD)/paths.txt
+
+$(ECO2_BUILD)/paths.txt: $(addprefix $(ECO2_BUILD)/paths/,$(addsuffix .txt,$(ECO2_PATH_RUNS)))
+	cat $^ > $@
+	@cat $@
+
+$(ECO2_BUILD)/paths/%.txt: $(ECO2_RESULTS)/6_final.odb $(ECO2_EDITS) eco/eco2/eco2_paths.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	LEVEL_LIBS="$(ECO2_LIBS_$(lastword $(subst _, ,$*)))" LEVEL_DB=$(ECO2_RESULTS)/6_final.odb \
+	  LEVEL_SPEF=$(ECO2_RESULTS)/6_final.spef LEVEL_SDC=$(ECO2_SDC_$(firstword $(subst _, ,$*))) \
+	  LEVEL_MODE=$(firstword $(subst _, ,$*)) LEVEL_CORNER=$(lastword $(subst _, ,$*)) \
+	  ECO_EDITS=$(ECO2_EDITS) ECO_REPORT=$@.new FLAT_TIMER_TCL="$(FLAT_TIMER_TCL)" \
+	  $(FLAT_TIMER) eco/eco2/eco2_paths.tcl > $(@:.txt=.log) 2>&1 || { grep -h 'FAIL\|ERROR' $(@:.txt=.log) | head; exit 1; }
+	mv $@.new $@
