@@ -20,8 +20,8 @@ SPARE_NETLIST_tae_head := $(HEAD_FINAL)/tae_head.v
 SPARE_DEF_tae_top      := $(TOP_FINAL)/tae_top.def
 SPARE_NETLIST_tae_top  := $(TOP_FINAL)/tae_top.v
 
-# $(call spare_run,LEVEL,DEF,REPORT,OPTIONS)
-spare_run = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(SPARE_NETLIST_$(1)) \
+# $(call spare_run,LEVEL,DEF,REPORT,OPTIONS[,NETLIST])
+spare_run = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(or $(5),$(SPARE_NETLIST_$(1))) \
             --content $(SPARE_CONTENT) --clusters $(SPARE_CLUSTERS_$(1)) --lef $(SPARE_LEFS) $(4) > $(3)
 
 # ----------------------------------------------------------------------------
@@ -41,8 +41,8 @@ spare-check: scripts/check_spares.py $(SPARE_CONTENT)
 	  exit $$status
 
 # Each list is kept only when its level passes the check.
-# $(call spare_list,LEVEL)
-spare_list = $(call spare_run,$(1),$(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)_list.txt,--list $(SPARE_LISTS)/$(1)_spares.csv.new) \
+# $(call spare_list,LEVEL[,DEF,NETLIST,OPTIONS])
+spare_list = $(call spare_run,$(1),$(or $(2),$(SPARE_DEF_$(1))),$(SPARE_BUILD)/$(1)_list.txt,--list $(SPARE_LISTS)/$(1)_spares.csv.new $(4),$(3)) \
              && mv $(SPARE_LISTS)/$(1)_spares.csv.new $(SPARE_LISTS)/$(1)_spares.csv \
              && echo "$(SPARE_LISTS)/$(1)_spares.csv: $$(grep -c '^spare_c' $(SPARE_LISTS)/$(1)_spares.csv) spare cells" \
              || { cat $(SPARE_BUILD)/$(1)_list.txt; rm -f $(SPARE_LISTS)/$(1)_spares.csv.new; status=1; }
@@ -50,6 +50,15 @@ spare_list = $(call spare_run,$(1),$(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)_list.tx
 spare-list: scripts/check_spares.py $(SPARE_CONTENT)
 	@mkdir -p $(SPARE_BUILD) $(SPARE_LISTS)
 	@status=0; $(call spare_list,tae_head); $(call spare_list,tae_top); exit $$status
+
+# ECO 2's final top, with the spares of its edit list left out of the tie
+# and open-output items
+.PHONY: spare-check-eco2
+
+spare-check-eco2: scripts/check_spares.py $(SPARE_CONTENT)
+	@mkdir -p $(SPARE_BUILD)
+	@$(call spare_run,tae_top,$(ECO2_FINAL)/tae_top.def,$(SPARE_BUILD)/tae_top_eco2.txt,--used $(ECO2_EDITS),$(ECO2_FINAL)/tae_top.v); \
+	  status=$$?; cat $(SPARE_BUILD)/tae_top_eco2.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -14,10 +14,13 @@ HANDOFF_MODES   := func shift
 # Final databases of both levels
 # ----------------------------------------------------------------------------
 
-HANDOFF_TOP_ODB      ?= $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_GDS      ?= $(TOP_FINAL)/tae_top.gds
-HANDOFF_TOP_NETLIST  ?= $(TOP_FINAL)/tae_top.v
-HANDOFF_TOP_SPEF     ?= $(TOP_FINAL)/tae_top.spef
+# Release 2.2 hands off the top after ECO 2, with release 2.1's partition.
+HANDOFF_TOP_ODB      ?= $(ECO2_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS      ?= $(ECO2_FINAL)/tae_top.gds
+HANDOFF_TOP_NETLIST  ?= $(ECO2_FINAL)/tae_top.v
+HANDOFF_TOP_SPEF     ?= $(ECO2_FINAL)/tae_top.spef
+HANDOFF_TOP_DEF      ?= $(ECO2_FINAL)/tae_top.def
+HANDOFF_TOP_EDITS    ?= $(ECO2_EDITS)
 HANDOFF_HEAD_ODB     ?= $(HEAD_RESULTS)/6_final.odb
 HANDOFF_HEAD_GDS     ?= $(HEAD_FINAL)/tae_head.gds
 HANDOFF_HEAD_NETLIST ?= $(HEAD_FINAL)/tae_head.v
@@ -87,10 +90,11 @@ $(HANDOFF)/tae_head_spares.csv: $(HEAD_FINAL)/tae_head.def $(HEAD_FINAL)/tae_hea
 	@mkdir -p $(SPARE_BUILD) $(HANDOFF)
 	@status=0; $(call spare_list,tae_head); exit $$status
 
-$(HANDOFF)/tae_top_spares.csv: $(TOP_FINAL)/tae_top.def $(TOP_FINAL)/tae_top.v scripts/check_spares.py $(SPARE_CONTENT) \
-                               $(HEAD_LEF)
+# The top's list marks the spares that the fix connected.
+$(HANDOFF)/tae_top_spares.csv: $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_EDITS) scripts/check_spares.py \
+                               $(SPARE_CONTENT) $(HEAD_LEF)
 	@mkdir -p $(SPARE_BUILD) $(HANDOFF)
-	@status=0; $(call spare_list,tae_top); exit $$status
+	@status=0; $(call spare_list,tae_top,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_NETLIST),--used $(HANDOFF_TOP_EDITS)); exit $$status
 
 # ----------------------------------------------------------------------------
 # LEF and Liberty
