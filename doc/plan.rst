@@ -969,3 +969,137 @@ rose from 1.108 to 1.240 mW, and the top's, with 95 more tree buffers,
 from 1.643 to 1.888 mW. The engine's static
 drop at 1.25 times peak is 2.34% on VDD and 2.27% on VSS in function
 mode, against 2.39% and 2.16%.
+
+8 ECO 2
+=======
+
+8.1 Function and RTL
+--------------------
+
+ECO 2 adds the address error bit, bit 3 of ``STATUS``, to the register
+node of release 2.1's top. Its function is given in Section 5.5 of the
+interface specification. The RTL of record is the locked RTL with the
+patch ``eco/eco2/rtl.patch``, which changes ``rtl/top/reg_node.sv`` alone.
+The patch adds one ring-domain register and the terms below, and puts the
+register into bit 3 of the ``STATUS`` read word. Every other register and
+port keeps its function, which the equivalence proof of Section 8.5
+covers.
+
+=======================  ==================================================================
+Signal                   Definition
+=======================  ==================================================================
+``address_unused``       ``command_address`` above 0x05
+``address_error_set``    ``data_expected & execute & address_unused``
+``address_error_clear``  ``status_write & ring_in[3]``, a write to ``STATUS`` with data bit 3
+``address_error``        0 in ring reset, else set, or held unless cleared
+=======================  ==================================================================
+
+The set and the clear cannot meet on one edge, because the set needs an
+unused address and the clear the address of ``STATUS``. The clear of bit
+3 does not enter ``clear_write``, so it starts no settings handshake.
+
+8.2 Netlist change
+------------------
+
+The change to the start netlist is derived by ``eco/eco2/derive_edits.py``
+from the patched RTL synthesized with the top's synthesis script and from
+release 2.1's final netlist and DEF. The script finds the registers of the
+patched netlist that the start netlist lacks (``address_error`` alone) and
+those whose next state reads them (``out_word[3]``, the ring output word's
+bit 3). For the new register it takes the next state from the patched
+netlist as a truth table over its 14 support registers and ports, and
+decomposes it over nets that the start netlist already has, evaluated
+exactly over the same support. For ``out_word[3]`` it checks on random
+patterns that the next state with the new register at 0 is the start's,
+finds the control variables of the added term, and tabulates the term over
+them. Each expression is then mapped onto the kinds of the spare cluster
+(Section 7.2), from the clusters nearest the register node, and the edited
+start netlist is compared with the patched one over every pattern of the
+14 control variables and on random patterns of the data inputs before the
+list is written. The cells and their connections are listed below.
+
+===============  ===========  ================================================  ==========================
+Spare            Cell         Inputs (existing nets in release 2.1's netlist)   Output
+===============  ===========  ================================================  ==========================
+``spare_c00_12`` ``AOI21x1``  ``command_address`` bits 1 and 2, and bit 3      address below 0x06 in its
+                              (``_15031_``, ``_15174_``, ``_15178_``)           low bits
+``spare_c00_09`` ``NAND2x1``  ``command_address[7:4]`` at 0 (``_15030_``) and   ``address_unused``
+                              the output of ``spare_c00_12``
+``spare_c22_09`` ``NAND2x1``  the write of ``STATUS`` (``_15988_``) and          inverted
+                              ``ring_in[3]`` (``net21``)                         ``address_error_clear``
+``spare_c00_03`` ``INVx1``    the new register's ``QN``                         ``address_error``
+``spare_c00_07`` ``AO32x1``   ``execute``, ``data_expected`` (``_15023_``,      set or hold term
+                              ``_15024_``), ``address_unused``, and
+                              ``address_error`` with the inverted clear
+``spare_c00_05`` ``AND2x2``   the ring reset, active low (``_15036_``), and     new register's ``D``
+                              the set or hold term
+``spare_c00_10`` ``NOR2x1``   the new register's ``QN`` and the inverted read   read term of bit 3
+                              of ``STATUS`` (``_15190_``)
+``spare_c00_11`` ``OR2x2``    ``out_word[3]``'s former ``D`` net                ``out_word[3]``'s ``D``
+                              (``eco_hold_252_net12196``) and the read term
+===============  ===========  ================================================  ==========================
+
+Two existing connections are cut: the ``D`` pin of ``out_word[3]``,
+which now takes the output of ``spare_c00_11``, and the ``SI`` pin of
+``out_word[9]``, which now takes the new register's ``QN`` (Section 8.3).
+The reset and the clear of the new register are built from existing nets,
+so no other connection changes. Where a read of ``STATUS`` executes, the
+former ``D`` of ``out_word[3]`` is 0, so the OR adds bit 3 and changes no
+other case.
+
+8.3 Register and scan
+---------------------
+
+The register is the spare ``SDFHx1`` ``spare_c00_01``, which already sits
+on ``clknet_leaf_0__12770_``, a leaf of ``ring_clk`` that also clocks
+``command_address``, ``data_expected`` and ``execute`` (Section 7.5). It
+takes its synchronous reset from the AND with the ring reset net and is 0
+in ring reset, and a core reset does not reach it. It keeps the polarity
+of the synthesized netlist, in which ``D`` is the next value and ``QN``
+its complement, so ``QN`` is 1 in reset and the logic reads the bit
+through the spare inverter or as an inverted input. The ``NAND2x1`` recipe
+of Section 7.5 serves a register whose ``QN`` is read as its value.
+
+The register joins top chain 2 between two stages on its own leaf, the
+link whose detour is shortest: ``command_address[1]`` (stage 1,501) and
+``out_word[9]``. The new stage takes ``SI`` from ``command_address[1]``'s
+``QN`` and ``SE`` from that stage's retimed scan enable (``net3920``),
+and its ``QN`` drives ``out_word[9]``'s ``SI``. Both links lie on one leaf
+and hold at FF in shift by +22.6 ps and +21.0 ps (``make eco2-paths``), so
+the cluster's ``HB4xp67`` is not used. Chain 2 grows from 1,523 to 1,524
+stages, with the new stage at 1,502, and its data at ``scan_out[2]`` turns
+from inverted to true. The chains stay within 3.5% of each other (1,523
+to 1,578 stages). The chain table of the scan specification (Section 2)
+gives the new figures.
+
+8.4 Edit list and spares left
+-----------------------------
+
+The edit list ``eco/eco2/tae_top.eco`` holds 33 edits, one a pin, and is
+written by ``make eco2-edits``. ``make eco2-edits-check`` derives it again
+and fails where the committed list differs. Two clusters are used, and
+their remaining cells are listed below.
+
+=========  ==========================================  ==========================================================
+Cluster    Cells used                                  Cells left
+=========  ==========================================  ==========================================================
+00         ``SDFHx1``, ``INVx1``, ``AND2x2``,          ``SDFHx1``, ``DFFASRHQNx1``, ``INVx1``, ``AND2x2``,
+           ``AO32x1``, ``NAND2x1``, ``NOR2x1``,        ``AO21x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x2``,
+           ``OR2x2``, ``AOI21x1``                      ``BUFx4``, ``HB4xp67``, ties
+22         ``NAND2x1``                                 every other cell of the cluster
+=========  ==========================================  ==========================================================
+
+8.5 Checks
+----------
+
+The metal-only step (``flow/common/eco_metal.tcl``) applies the list to
+release 2.1's final database and routes the changed nets again. The
+sign-off configuration ``tae_top_eco2`` keeps the ports, the base layers,
+the placement, the pins, their order, the outline and the clock tree of
+release 2.1's final DEF under its ``frozen`` check, and its goals allow no
+cell added, removed, resized or moved and at most 150 nets routed again.
+The final netlist is proved equal to the patched RTL (``make
+eco2-equiv``), with the spare register named as synthesis names the new
+one in the proof's copy, and release 2.1's netlist is found different at
+``ring_out[3]`` (``make eco2-equiv-bad``). The spare check passes on the
+final DEF with the edit list (``make spare-check-eco2``).
