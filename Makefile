@@ -85,7 +85,7 @@ signoff-top: signoff-head top-final
 
 # The project's own checks; every one runs even when one before it fails.
 # The peak and idle simulations of the power check run side by side.
-own-checks: head-final top-final
+own-checks: head-final eco2-final
 	scripts/ci_steps.sh \
 	  "scan-shift|$(MAKE) scan-shift" \
 	  "reset-xcheck|$(MAKE) reset-xcheck reset-xcheck-top" \
@@ -111,7 +111,7 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 
 # The pictures take the layout as it stands and never start a layout run.
 picture:
-	PICTURE_TOP_DEF=$(abspath $(TOP_FINAL)/tae_top.def) \
+	PICTURE_TOP_DEF=$(abspath $(RELEASE_TOP_FINAL)/tae_top.def) \
 	PICTURE_HEAD_DEF=$(abspath $(HEAD_FINAL)/tae_head.def) \
 	PICTURE_LEFS="$(abspath $(PICTURE_LEFS))" \
 	PICTURE_TOP_PNG=$(abspath doc/layout.png) \

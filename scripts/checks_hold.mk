@@ -24,7 +24,7 @@ HOLD_SHIFT_tae_top  := $(TOP_SHIFT_SDC)
 HOLD_STAGE_tae_head ?= 6_final
 HOLD_STAGE_tae_top  ?= 6_final
 HOLD_RESULTS_tae_head := $(HEAD_RESULTS)
-HOLD_RESULTS_tae_top  := $(TOP_RESULTS)
+HOLD_RESULTS_tae_top  := $(RELEASE_TOP_RESULTS)
 hold_db   = $(HOLD_RESULTS_$(1))/$(HOLD_STAGE_$(1)).odb
 hold_spef = $(if $(filter 6_final,$(HOLD_STAGE_$(1))),$(HOLD_RESULTS_$(1))/6_final.spef)
 

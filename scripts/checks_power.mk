@@ -33,9 +33,9 @@ SRAM_IDLE_MW        := 0.3
 
 # The top is taken at its final layout once it exists, else at placement,
 # where its wires are estimated and its clock tree is missing.
-POWER_TOP_STAGE := $(if $(wildcard $(TOP_RESULTS)/6_final.odb),6_final,3_place)
-POWER_TOP_DB    := $(TOP_RESULTS)/$(POWER_TOP_STAGE).odb
-POWER_TOP_SPEF  := $(if $(filter 6_final,$(POWER_TOP_STAGE)),$(TOP_RESULTS)/6_final.spef)
+POWER_TOP_STAGE := $(if $(wildcard $(RELEASE_TOP_RESULTS)/6_final.odb),6_final,3_place)
+POWER_TOP_DB    := $(if $(filter 6_final,$(POWER_TOP_STAGE)),$(RELEASE_TOP_RESULTS),$(TOP_RESULTS))/$(POWER_TOP_STAGE).odb
+POWER_TOP_SPEF  := $(if $(filter 6_final,$(POWER_TOP_STAGE)),$(RELEASE_TOP_RESULTS)/6_final.spef)
 POWER_HEAD_DB   := $(HEAD_RESULTS)/6_final.odb
 POWER_HEAD_SPEF := $(HEAD_RESULTS)/6_final.spef
 
@@ -251,7 +251,7 @@ ir-drop-bad: $(POWER_BUILD)/peak.saif $(IR_RESULTS)
 
 DROP_MAPS := $(foreach level,tae_head tae_top,$(foreach mode,func shift,runs/drop_$(level)_$(mode).png))
 DROP_DEF_tae_head := $(HEAD_FINAL)/tae_head.def
-DROP_DEF_tae_top  := $(TOP_FINAL)/tae_top.def
+DROP_DEF_tae_top  := $(RELEASE_TOP_FINAL)/tae_top.def
 DROP_CSVS = $(wildcard $(POWER_BUILD)/ir/$(1).$(2).*.$(3).csv)
 
 drop-maps: $(DROP_MAPS)

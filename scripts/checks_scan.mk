@@ -13,7 +13,7 @@ RESET_BUILD    := build/reset_xcheck
 GATE_CELLS     := build/gate_cells/asap7_cells.v
 SRAM_MODEL     := tb/fakeram_256x128.v
 HEAD_FINAL_V   := build/tae_head/final/tae_head.v
-TOP_FINAL_V    := $(TOP_FINAL)/tae_top.v
+TOP_FINAL_V    := $(RELEASE_TOP_FINAL)/tae_top.v
 
 .PHONY: scan-shift scan-shift-head scan-shift-top scan-shift-bad \
         reset-xcheck reset-xcheck-rtl reset-xcheck-head reset-xcheck-top

@@ -17,8 +17,8 @@ SPARE_CLUSTERS_tae_top  := 23
 
 SPARE_DEF_tae_head     := $(HEAD_FINAL)/tae_head.def
 SPARE_NETLIST_tae_head := $(HEAD_FINAL)/tae_head.v
-SPARE_DEF_tae_top      := $(TOP_FINAL)/tae_top.def
-SPARE_NETLIST_tae_top  := $(TOP_FINAL)/tae_top.v
+SPARE_DEF_tae_top      := $(RELEASE_TOP_FINAL)/tae_top.def
+SPARE_NETLIST_tae_top  := $(RELEASE_TOP_FINAL)/tae_top.v
 
 # $(call spare_run,LEVEL,DEF,REPORT,OPTIONS[,NETLIST])
 spare_run = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --netlist $(or $(5),$(SPARE_NETLIST_$(1))) \
@@ -36,7 +36,7 @@ spare-check: scripts/check_spares.py $(SPARE_CONTENT)
 	@status=0; \
 	  $(call spare_run,tae_head,$(SPARE_DEF_tae_head),$(SPARE_BUILD)/tae_head.txt) || status=1; \
 	  cat $(SPARE_BUILD)/tae_head.txt; \
-	  $(call spare_run,tae_top,$(SPARE_DEF_tae_top),$(SPARE_BUILD)/tae_top.txt) || status=1; \
+	  $(call spare_run,tae_top,$(SPARE_DEF_tae_top),$(SPARE_BUILD)/tae_top.txt,$(RELEASE_TOP_USED)) || status=1; \
 	  cat $(SPARE_BUILD)/tae_top.txt; \
 	  exit $$status
 

@@ -13,7 +13,7 @@ FLAT_BUILD := build/flat
 # Final netlists and parasitics of both levels
 # ----------------------------------------------------------------------------
 
-FLAT_TOP_FINAL    ?= $(TOP_FINAL)
+FLAT_TOP_FINAL    ?= $(RELEASE_TOP_FINAL)
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_FINAL)/tae_top.v
 FLAT_TOP_DEF      ?= $(FLAT_TOP_FINAL)/tae_top.def
 FLAT_HEAD_NETLIST ?= $(HEAD_FINAL)/tae_head.v

@@ -14,6 +14,12 @@ ECO2_RESULTS  := $(TOP_WORK)/results/asap7/tae_top/eco2
 ECO2_FINAL    := $(ECO2_BUILD)/final
 
 ECO2_SOURCES  := $(addprefix $(ECO2_SRC)/,$(TOP_SOURCES))
+
+# Release 2.2's top is the ECO's final layout: the own checks and the
+# hand-off read it, with the spares of its edit list counted as used.
+RELEASE_TOP_RESULTS := $(ECO2_RESULTS)
+RELEASE_TOP_FINAL   := $(ECO2_FINAL)
+RELEASE_TOP_USED    := --used $(ECO2_EDITS)
 ECO2_ORIGINAL := $(TOP_SOURCES) $(sort $(wildcard tb/*)) $(sort $(wildcard model/*.py)) design.json \
                  tests/cases/model_vectors.hex
 
@@ -205,3 +211,31 @@ $(ECO2_BUILD)/paths/%.txt: $(ECO2_RESULTS)/6_final.odb $(ECO2_EDITS) eco/eco2/ec
 	  ECO_EDITS=$(ECO2_EDITS) ECO_REPORT=$@.new FLAT_TIMER_TCL="$(FLAT_TIMER_TCL)" \
 	  $(FLAT_TIMER) eco/eco2/eco2_paths.tcl > $(@:.txt=.log) 2>&1 || { grep -h 'FAIL\|ERROR' $(@:.txt=.log) | head; exit 1; }
 	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Gate-level bench run on the final netlists
+# ----------------------------------------------------------------------------
+
+# The patched bench's ring run, which holds ECO 2's cases, on the ECO's
+# final top with the partitions' final netlist and the kit's cell models.
+# It passes only with a zero exit and the bench's PASS line.
+ECO2_GATE_BENCH := $(ECO2_BUILD)/gate_bench
+ECO2_BENCH_TESTS ?= ring
+
+.PHONY: eco2-gate-bench
+
+# The cell models' rule stands in the scan checks, read after this file.
+eco2-gate-bench: build/gate_cells/asap7_cells.v $(ECO2_FINAL)/tae_top.v $(ECO2_SRC)/applied
+	@rm -rf $(ECO2_GATE_BENCH) && mkdir -p $(ECO2_GATE_BENCH)
+	@status=0; for test in $(ECO2_BENCH_TESTS); do \
+	  folder=$(ECO2_GATE_BENCH)/$$test; mkdir -p $$folder; \
+	  { realpath $(GATE_CELLS) $(SRAM_MODEL) $(HEAD_FINAL_V) $(ECO2_FINAL)/tae_top.v; \
+	    echo "+incdir+$$(realpath $(ECO2_SRC)/tb)"; \
+	    for file in tae_tb_pkg.sv tae_ring_master.sv tae_scoreboard.sv tae_tb.sv; do realpath $(ECO2_SRC)/tb/$$file; done; \
+	    echo "+test=$$test"; } > $$folder/files.f; \
+	  ( cd $(ECO2_SRC) && $(call simulate_gates,$(abspath $(ECO2_GATE_BENCH))/$$test/files.f,tae_tb,$(abspath $(ECO2_GATE_BENCH))/$$test/sim.log) ); \
+	  result=$$?; grep -E 'BENCH (PASS|FAIL)|^test=' $$folder/sim.log; \
+	  grep -c 'address error\|address_error' $$folder/sim.log | sed "s/^/$$test: lines on the address error: /"; \
+	  if [ $$result -ne 0 ] || ! grep -q 'BENCH PASS' $$folder/sim.log; then \
+	    echo "FAIL  gate-level $$test run"; tail -5 $$folder/sim.log; status=1; fi; \
+	done; exit $$status
