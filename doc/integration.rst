@@ -267,6 +267,24 @@ progress. The rules, and the outcome when a clear meets a new error, a
 settings write or a reset, are given in the Ionian-TAE interface, Section
 5.4. No port, pin, clock, timing budget or supply changed.
 
+From release 2.2 bit 3 of ``STATUS`` is the address error (ECO 2). It is
+set by a read or a write that the node executes at an unused address
+(0x06 to 0xFF), stays set through later commands and a core reset, and is
+cleared by a ring reset or by a ring write to ``STATUS`` with a 1 in bit
+3. The clear acts on the write's own edge and starts no settings
+handshake, so a write of ``0x0008`` leaves the framing error bits and the
+core's settings as they are. A read of ``STATUS`` in the command after the
+one that set or cleared the bit already returns the change. Software that
+clears the framing errors by writing ``0xFFFF`` now clears bit 3 too, and
+software that expects bit 3 at 0 must clear it after a probe of unused
+addresses. The rules and every case are given in the Ionian-TAE
+interface, Section 5.5.
+
+Releases 2.1 and 2.2 return the same ``ID`` (0x7AE1). To tell them apart
+at the ring, write ``0x0000`` to the unused address 0x06, read ``STATUS``
+and write ``0x0008`` to ``STATUS``: bit 3 of the read is 1 on release 2.2
+and 0 on release 2.1, and the last write leaves either engine as it was.
+
 Both streams must restart with a row header after ``rst_n`` rises, and
 the ring master must send idle words for three ``ring_clk`` cycles after
 ``ring_rst_n`` rises. The behaviour of each reset alone is given in the

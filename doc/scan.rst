@@ -88,36 +88,40 @@ buffers only, with no register between them.
 2.2 Lengths
 -----------
 
-The chains as R46 traced them in the final netlists are listed below. The
-four partitions are copies of one netlist, so their chains repeat. Stages
-are counted from 1 at ``scan_in``.
+The chains of release 2.2, as R122 traced them in the final netlists, are
+listed below. The four partitions are copies of one netlist, so their
+chains repeat. Stages are counted from 1 at ``scan_in``. ECO 2 added the
+address error register to top chain 2 as stage 1,502, between
+``u_reg_node.command_address[1]`` and ``u_reg_node.out_word[9]``, so that
+chain grew from 1,523 stages to 1,524 and its data at ``scan_out[2]``
+turned from inverted to true (specification, Section 8.3).
 
 =====  ===========  ===============  ======  ==========  =============
 Chain  Group        Partition chain  Stages  Inversions  At the output
 =====  ===========  ===============  ======  ==========  =============
-0      top                           1,522   1,522       true
-1      top                           1,524   1,524       true
+0      top                           1,523   1,523       inverted
+1      top                           1,523   1,523       inverted
 2      top                           1,524   1,524       true
-3      top                           1,523   1,523       inverted
-4      ``u_head0``  0                1,577   1,587       inverted
-5      ``u_head0``  1                1,578   1,580       true
-6      ``u_head0``  2                1,578   1,608       true
+3      top                           1,524   1,524       true
+4      ``u_head0``  0                1,577   1,583       inverted
+5      ``u_head0``  1                1,578   1,586       true
+6      ``u_head0``  2                1,578   1,616       true
 7      ``u_head0``  3                1,578   1,584       true
-8      ``u_head1``  0                1,577   1,587       inverted
-9      ``u_head1``  1                1,578   1,580       true
-10     ``u_head1``  2                1,578   1,608       true
+8      ``u_head1``  0                1,577   1,583       inverted
+9      ``u_head1``  1                1,578   1,586       true
+10     ``u_head1``  2                1,578   1,616       true
 11     ``u_head1``  3                1,578   1,584       true
-12     ``u_head2``  0                1,577   1,587       inverted
-13     ``u_head2``  1                1,578   1,580       true
-14     ``u_head2``  2                1,578   1,608       true
+12     ``u_head2``  0                1,577   1,583       inverted
+13     ``u_head2``  1                1,578   1,586       true
+14     ``u_head2``  2                1,578   1,616       true
 15     ``u_head2``  3                1,578   1,584       true
-16     ``u_head3``  0                1,577   1,587       inverted
-17     ``u_head3``  1                1,578   1,580       true
-18     ``u_head3``  2                1,578   1,608       true
+16     ``u_head3``  0                1,577   1,583       inverted
+17     ``u_head3``  1                1,578   1,586       true
+18     ``u_head3``  2                1,578   1,616       true
 19     ``u_head3``  3                1,578   1,584       true
 =====  ===========  ===============  ======  ==========  =============
 
-The chains are 1,522 to 1,578 stages long, 3.55% apart (R46), within the
+The chains are 1,523 to 1,578 stages long, 3.49% apart (R122), within the
 specification's 5% balance limit. A full load or unload takes 1,578 shift
 edges, set by the longest chain.
 
