@@ -15,7 +15,8 @@ requirements and the plan alone, and its clock gating again when the top's
 data registers were gated for release 1.1 (third review, against the
 requirements and the changed Section 3.4 alone). Later reviews took one
 change each, and the sixth took the spare-cell section of release 2.1
-before the layout was signed off. The reviews worked concrete cases through
+before the layout was signed off. The seventh took ECO 2 before its layout
+was accepted. The reviews worked concrete cases through
 the plan and kept only faults that they could show with a failing case.
 The first review covered ordinary operation, limits and mode changes, and
 budgets. The second covered the bias tile hand-over between heads, the
@@ -256,3 +257,93 @@ The review also noted, outside the section, that the first synchronizer
 stage of STATUS bit 0 in the register node stands 57 um from its second
 stage. Synchronizer MTBF is not computed (Section 6.7), so this stays an
 open observation.
+
+The findings of the seventh review, on ECO 2 (interface specification,
+Sections 5 and 6, specification, Sections 7 and 8, and scan specification,
+Section 2), are listed below. The reviewer worked the RTL patch by hand
+and the edit list both by hand and with a script of the reviewer's own
+that simulates the ring domain of release 2.1's final netlist and of ECO
+2's final netlist, gate by gate and edge by edge, against a model of the
+patched RTL. The script found every edit of the list, and no other change,
+between the two netlists. It traced every existing net that the edits use,
+and traced the four top chains from ``scan_in`` to ``scan_out``. The
+sign-off run of ``tae_top_eco2``, the routing of the changed nets, the
+derivation script and the testbench were not reviewed. Timing was taken
+from the figures of ``make eco2-paths`` and not run again.
+
+=====  ==============================================  =========  ==============================================  ====================================
+Row    Failing case                                    Severity   Fix                                             Cover
+=====  ==============================================  =========  ==============================================  ====================================
+R-57   Interface specification, Section 6.2, lists "a  minor      Section 6.2 names a write to ``STATUS`` with    ECO 2's cases of the ring run (a
+       clear written to ``STATUS``" among the writes              bit 1 or 2 at 1, as Sections 5.3 to 5.5 do      write of 0x0008 starts no handshake)
+       that start a settings handshake, but a write
+       of 0x0008 clears bit 3 and starts none
+       (``changed`` stays 0 in the RTL and in the
+       final netlist)
+R-58   Section 5.2 says that a write to an unused      minor      Section 5.2 reads "changes no other register",  ECO 2's cases of the ring run
+       address changes no register, while from ECO 2              and its next sentence gives the address error   (writes at 0x06 and 0xFF)
+       on it sets bit 3 of ``STATUS``
+R-59   The table of specification Section 8.2 calls    minor      The table names both terms. The netlist needs   ``make eco2-equiv``
+       ``_15190_`` the inverted read of ``STATUS``                no change, and every other entry of the table
+       and ``_15036_`` the ring reset. ``_15190_``                is true as traced
+       also holds the ring reset, and ``out_word[3]``
+       reads 0 in reset only through that term.
+       ``_15036_`` is the ring reset synchronizer's
+       output, active low
+R-60   Scan specification, Section 2.3, gives the      minor      The table is generated again from the final     ``make scan-shift`` (release 2.2's
+       partition's inverter links from R41, with 10,              netlists of release 2.2: 29 links, 6, 8, 38     top, 20 chains), which finds each
+       2, 30 and 6 inverters on chains 0 to 3, while              and 6 inverters                                 chain's length and polarity from the
+       Section 2.2 (R122) gives 6, 8, 38 and 6 more                                                               netlist
+       inversions than stages
+=====  ==============================================  =========  ==============================================  ====================================
+
+No fault of the RTL patch or of the edit list was found. The nets that the
+edits use mean what the table of specification Section 8.2 states:
+``_15030_`` is ``command_address[7:4]`` at 0, ``_15031_``, ``_15174_`` and
+``_15178_`` are ``command_address`` bits 1 to 3, ``_15023_`` is
+``execute``, ``_15024_`` is ``data_expected``, ``_15988_`` is the executed
+write of ``STATUS``, ``net21`` is ``ring_in[3]`` and
+``eco_hold_252_net12196`` is the former ``D`` of ``out_word[3]``, which is
+0 whenever a read of ``STATUS`` executes. The cases below were worked on
+the RTL patch and on the final netlist, and each gave the outcome that the
+interface specification states.
+
+=================================================  ==============================================================
+Case                                               Outcome in the RTL patch and the final netlist
+=================================================  ==============================================================
+Read and write at 0x06 and at 0xFF                 Bit 3 is 1 after ``E0``, and the read returns 0
+Reads and writes at 0x00 to 0x05, writes to        Bit 3 stays 0
+``ID`` and ``ROWS``
+Commands at 0x06, 0x80 and 0xFF with hop count     Bit 3 stays 0, and the words are passed on
+1 or 31, or with done at 1
+Set on ``E0``, read of ``STATUS`` on ``E2``        The read returns bit 3 at 1
+Clear on ``E0``, set on ``E2``, read on ``E4``     0 after ``E0``, 1 after ``E2``, and the read returns 1
+Set on ``E0``, clear on ``E2``, read on ``E4``     0 after ``E2``, and the read returns 0
+Write of 0x0008 to ``STATUS``                      Bit 3 is 0 after ``E0``. Bits 1 and 2 are kept, and no
+                                                   handshake starts
+Writes of 0x0006 and 0xFFF7 to ``STATUS``          Bit 3 is kept, and the handshake starts
+Write of 0x000E to ``STATUS``                      Bit 3 is 0 after ``E0``, and the handshake starts
+Ring reset with the bit set, and a ring reset on   0 from the first ``ring_clk`` edge after ``ring_rst_n`` falls
+``E0`` of a command at 0x07                        (``D`` is the AND with the synchronizer's output)
+Core reset                                         Bit 3 is kept. No net of the core domain is in the support of
+                                                   the new register, which has the 14 variables of Section 8.2
+Reset polarity                                     ``D`` is 0 in ring reset, so ``QN`` is 1 and the bit reads 0
+Read word of every address, 0x00 to 0xFF           Only the word of ``STATUS`` differs from release 2.1's, and
+                                                   only in bit 3. Twenty runs of 600 random words showed no
+                                                   difference from the patched RTL
+Scan splice                                        ``command_address[1]`` (stage 1,501), the spare (1,502),
+                                                   ``out_word[9]`` (1,503). ``SE`` is ``net3920``, the top
+                                                   group's retimed enable, shared with both neighbours on
+                                                   ``clknet_leaf_0__12770_``. Chain 2 has 1,524 stages and
+                                                   1,524 inversions, so its output is true
+Hold of the two new links                          +22.6 ps and +21.0 ps at FF in shift, between cells about
+                                                   3 um apart on one leaf, so no delay cell is needed
+=================================================  ==============================================================
+
+The review ran after the first layout of ECO 2 had been routed (run
+R121), because the metal-only step takes under a minute. Its findings
+changed the documents alone. The sixth review's note on ``STATUS`` bit 0
+was checked when the synchronizers were listed for the integration notes
+(integration notes, Section 10): in release 2.1 the two stages of that
+synchronizer stand 1.2 um apart, and the synchronizer with stages 54.6 um
+apart is the core reset synchronizer.

@@ -228,7 +228,8 @@ follows no command is an idle word (``0x0000`` by convention).
 
 The registers of the node are listed below. The used addresses are 0x00
 to 0x05, and 0x06 to 0xFF are unused. A write to a read-only or unused
-address changes no register, and a read of an unused address returns 0.
+address changes no other register, and a read of an unused address
+returns 0.
 From ECO 2 on, a read or a write that the node executes at an unused
 address sets the address error bit of ``STATUS`` (Section 5.5).
 
@@ -442,8 +443,8 @@ While ``ring_rst_n`` is 0, ``ring_out`` carries idle words and the
 ring-domain registers return to their reset values on the first
 ``ring_clk`` edge after ``ring_rst_n`` falls. The core domain keeps the
 settings that it holds until the next settings handshake, which a write to
-``CONTROL``, ``SCORE_SCALE`` or ``BIAS_SCALE``, a clear written to
-``STATUS`` or a core reset starts. A handshake in progress when the ring
+``CONTROL``, ``SCORE_SCALE`` or ``BIAS_SCALE``, a write to ``STATUS``
+with bit 1 or 2 at 1 or a core reset starts. A handshake in progress when the ring
 reset acts completes with the reset values. After ``ring_rst_n``
 rises, words on the first two rising edges of ``ring_clk`` are dropped, a
 word on the third may be dropped, and every word from the fourth edge on is

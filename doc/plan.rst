@@ -1031,10 +1031,10 @@ Spare            Cell         Inputs (existing nets in release 2.1's netlist)   
 ``spare_c00_07`` ``AO32x1``   ``execute``, ``data_expected`` (``_15023_``,      set or hold term
                               ``_15024_``), ``address_unused``, and
                               ``address_error`` with the inverted clear
-``spare_c00_05`` ``AND2x2``   the ring reset, active low (``_15036_``), and     new register's ``D``
-                              the set or hold term
+``spare_c00_05`` ``AND2x2``   the ring reset synchronizer's output, active      new register's ``D``
+                              low (``_15036_``), and the set or hold term
 ``spare_c00_10`` ``NOR2x1``   the new register's ``QN`` and the inverted read   read term of bit 3
-                              of ``STATUS`` (``_15190_``)
+                              of ``STATUS`` outside ring reset (``_15190_``)
 ``spare_c00_11`` ``OR2x2``    ``out_word[3]``'s former ``D`` net                ``out_word[3]``'s ``D``
                               (``eco_hold_252_net12196``) and the read term
 ===============  ===========  ================================================  ==========================
