@@ -53,6 +53,7 @@ ci:
 	scripts/ci_steps.sh \
 	  "model|$(MAKE) model-selftest" \
 	  "function|signoff run signoff/tae_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function" \
+	  "eco2-function|$(MAKE) eco2-design && signoff run signoff/tae_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco2_function" \
 	  "head-design|signoff run signoff/tae_head.toml --only lock,design --out build/signoff/ci_head_design" \
 	  "head-place|$(MAKE) head-check" \
 	  "head-equivalence|$(MAKE) head-equiv-placed" \
@@ -72,16 +73,20 @@ SIGNOFF_JOBS ?= 4
 # Extra options of the sign-off runs, such as --release or --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-head signoff-top own-checks
+.PHONY: signoff signoff-head signoff-top signoff-eco2 own-checks
 
-# Both levels of the 1,066.6 MHz speed grade
-signoff: signoff-head signoff-top own-checks
+# Both levels of the 1,066.6 MHz speed grade, and ECO 2 on the top
+signoff: signoff-head signoff-top signoff-eco2 own-checks
 
 signoff-head: head-final head-views
 	signoff run signoff/tae_head.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-head top-final
 	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# One whole sign-off run at a time, so ECO 2's follows the top's.
+signoff-eco2: signoff-top eco2-final eco2-design
+	signoff run signoff/tae_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks; every one runs even when one before it fails.
 # The peak and idle simulations of the power check run side by side.
@@ -98,7 +103,12 @@ own-checks: head-final eco2-final
 	  "drop-maps|$(MAKE) drop-maps" \
 	  "floorplan|$(MAKE) top-floorplan-check floorplan-check" \
 	  "spares|$(MAKE) spare-check" \
-	  "spares-bad-input|$(MAKE) spare-check-bad"
+	  "spares-bad-input|$(MAKE) spare-check-bad" \
+	  "synchronizers|$(MAKE) synchronizers synchronizers-bad" \
+	  "eco2-edits|$(MAKE) eco2-edits-check eco2-edits-bad" \
+	  "eco2-equivalence|$(MAKE) eco2-equiv eco2-equiv-bad" \
+	  "eco2-paths|$(MAKE) eco2-paths" \
+	  "eco2-gate-bench|$(MAKE) eco2-gate-bench"
 
 # ----------------------------------------------------------------------------
 # Floorplan pictures, drawn from the final DEFs of both levels
