@@ -105,6 +105,7 @@ own-checks: head-final eco2-final
 	  "spares|$(MAKE) spare-check" \
 	  "spares-bad-input|$(MAKE) spare-check-bad" \
 	  "synchronizers|$(MAKE) synchronizers synchronizers-bad" \
+	  "eco2-start|$(MAKE) eco2-start-check eco2-start-check-bad" \
 	  "eco2-edits|$(MAKE) eco2-edits-check eco2-edits-bad" \
 	  "eco2-equivalence|$(MAKE) eco2-equiv eco2-equiv-bad" \
 	  "eco2-paths|$(MAKE) eco2-paths" \

@@ -304,3 +304,24 @@ abstract-compare-bad: $(ABSTRACT_FIGURES)
 	     [ $$(grep -c 'abstract does not time u_head[0-3]/scan_en, .*(shift slow)' $(ABSTRACT_BUILD)/bad/output.txt) -ne 8 ]; then \
 	    echo "abstract comparison did not fail as expected"; exit 1; fi; \
 	  echo "abstract comparison failed on all three bad inputs, as it must"
+
+# ----------------------------------------------------------------------------
+# Partition views of release 2.1
+# ----------------------------------------------------------------------------
+
+# Release 2.2 hands off release 2.1's partition: every partition view must
+# equal R119's byte for byte, and a list with one digest changed must fail.
+.PHONY: handoff-partition-check handoff-partition-check-bad
+
+HANDOFF_PARTITION_DIGESTS := eco/eco2/partition_digests.txt
+
+handoff-partition-check: $(HANDOFF)/SHA256SUMS $(HANDOFF_PARTITION_DIGESTS)
+	@cd $(HANDOFF) && grep -v '^#' $(abspath $(HANDOFF_PARTITION_DIGESTS)) | sha256sum --check --strict
+	@echo "every partition view of the hand-off is release 2.1's"
+
+handoff-partition-check-bad: $(HANDOFF)/SHA256SUMS $(HANDOFF_PARTITION_DIGESTS)
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@grep -v '^#' $(HANDOFF_PARTITION_DIGESTS) | sed '1s/^./0/;1s/^00/01/' > $(HANDOFF_WORK)/bad/partition_digests.txt
+	@if (cd $(HANDOFF) && sha256sum --check --strict --quiet $(abspath $(HANDOFF_WORK))/bad/partition_digests.txt); then \
+	  echo "a changed partition digest passed"; exit 1; fi
+	@echo "the check failed on a changed partition digest, as it must"

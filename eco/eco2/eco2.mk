@@ -87,6 +87,28 @@ $(ECO2_START)/tae_top.%: $(TOP_FINAL)/tae_top.%
 	cp $< $@.new
 	$(call replace_if_changed,$@.new,$@)
 
+# The start must be release 2.1's final top as R119 built it: the DEF and
+# netlist byte for byte, the GDS in content. The ECO's own final top must
+# fail the same comparison.
+.PHONY: eco2-start-check eco2-start-check-bad
+
+# $(call eco2_digest_compare,FOLDER)
+eco2_digest_compare = status=0; for kind in def v gds; do \
+	  want=$$(awk -v kind=$$kind '$$1 == kind { print $$2 }' eco/eco2/start_digests.txt); \
+	  if [ $$kind = gds ]; then have=$$($(PYTHON) scripts/gds_compare.py --digest $(1)/tae_top.gds); \
+	  else have=$$(sha256sum $(1)/tae_top.$$kind | cut -d' ' -f1); fi; \
+	  if [ -n "$$want" ] && [ "$$want" = "$$have" ]; then echo "PASS  $(1)/tae_top.$$kind is release 2.1's ($${want:0:16})"; \
+	  else echo "FAIL  $(1)/tae_top.$$kind differs from release 2.1's"; status=1; fi; \
+	done
+
+eco2-start-check: $(addprefix $(ECO2_START)/tae_top.,def v gds) eco/eco2/start_digests.txt scripts/gds_compare.py
+	@$(call eco2_digest_compare,$(ECO2_START)); exit $$status
+
+eco2-start-check-bad: $(addprefix $(ECO2_FINAL)/tae_top.,def v gds) eco/eco2/start_digests.txt scripts/gds_compare.py
+	@$(call eco2_digest_compare,$(ECO2_FINAL)); \
+	  if [ $$status -eq 0 ]; then echo "ECO 2's final top passed as release 2.1's"; exit 1; fi; \
+	  echo "ECO 2's final top differs from release 2.1's, as it must"
+
 # ----------------------------------------------------------------------------
 # Edit list
 # ----------------------------------------------------------------------------
