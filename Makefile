@@ -109,7 +109,8 @@ own-checks: head-final eco2-final
 	  "eco2-edits|$(MAKE) eco2-edits-check eco2-edits-bad" \
 	  "eco2-equivalence|$(MAKE) eco2-equiv eco2-equiv-bad" \
 	  "eco2-paths|$(MAKE) eco2-paths" \
-	  "eco2-gate-bench|$(MAKE) eco2-gate-bench"
+	  "eco2-gate-bench|$(MAKE) eco2-gate-bench" \
+	  "eco2-bench-released|$(MAKE) eco2-bench-released"
 
 # ----------------------------------------------------------------------------
 # Floorplan pictures, drawn from the final DEFs of both levels

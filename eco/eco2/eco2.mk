@@ -45,10 +45,11 @@ $(ECO2_SRC)/applied: $(ECO2_STAMPS)/src
 	cp -r rtl tb model design.json $(ECO2_SRC)/
 	cp tests/cases/model_vectors.hex $(ECO2_SRC)/tests/cases/
 	for patch in $(ECO2_PATCHES); do \
-	  patch -d $(ECO2_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO2_SRC)/patch.log 2>&1 \
-	    && ! grep -q -E 'offset|fuzz' $(ECO2_SRC)/patch.log \
-	    || { cat $(ECO2_SRC)/patch.log; echo "$$patch does not apply exactly"; exit 1; }; \
-	done
+	  patch -d $(ECO2_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO2_SRC)/patch.new 2>&1 \
+	    && ! grep -q -E 'offset|fuzz' $(ECO2_SRC)/patch.new \
+	    || { cat $(ECO2_SRC)/patch.new; echo "$$patch does not apply exactly"; exit 1; }; \
+	  cat $(ECO2_SRC)/patch.new >> $(ECO2_SRC)/patch.log; \
+	done; rm -f $(ECO2_SRC)/patch.new
 	touch $@
 
 # Sign-off reads the patched copy through a design file of its own.
