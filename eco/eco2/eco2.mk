@@ -244,6 +244,7 @@ $(ECO2_BUILD)/paths/%.txt: $(ECO2_RESULTS)/6_final.odb $(ECO2_EDITS) eco/eco2/ec
 # It passes only with a zero exit and the bench's PASS line.
 ECO2_GATE_BENCH := $(ECO2_BUILD)/gate_bench
 ECO2_BENCH_TESTS ?= ring
+ECO2_BENCH_PERIOD := 0.9375
 
 .PHONY: eco2-gate-bench
 
@@ -255,7 +256,7 @@ eco2-gate-bench: build/gate_cells/asap7_cells.v $(ECO2_FINAL)/tae_top.v $(ECO2_S
 	  { realpath $(GATE_CELLS) $(SRAM_MODEL) $(HEAD_FINAL_V) $(ECO2_FINAL)/tae_top.v; \
 	    echo "+incdir+$$(realpath $(ECO2_SRC)/tb)"; \
 	    for file in tae_tb_pkg.sv tae_ring_master.sv tae_scoreboard.sv tae_tb.sv; do realpath $(ECO2_SRC)/tb/$$file; done; \
-	    echo "+test=$$test"; } > $$folder/files.f; \
+	    echo "+test=$$test"; echo "+period_ns=$(ECO2_BENCH_PERIOD)"; } > $$folder/files.f; \
 	  ( cd $(ECO2_SRC) && $(call simulate_gates,$(abspath $(ECO2_GATE_BENCH))/$$test/files.f,tae_tb,$(abspath $(ECO2_GATE_BENCH))/$$test/sim.log) ); \
 	  result=$$?; grep -E 'BENCH (PASS|FAIL)|^test=' $$folder/sim.log; \
 	  grep -c 'address error\|address_error' $$folder/sim.log | sed "s/^/$$test: lines on the address error: /"; \
