@@ -19,14 +19,14 @@ north edge and the results leave on the south edge. The ring ports,
 ``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
 M4, M5 and M7, and the power pins on M9.
 
-Release 2.1 is release 2.0 with spare cells at both levels, for fixes in
-the metal layers alone (Sections 2 and 9). Its ports, pins, outline,
-supplies and budgets are release 2.0's, and ``clk`` runs at 0.9375 ns.
-Both levels are signed off at that period in whole runs (runs R113 and
-R114) and under the release bars on a clean checkout of commit f2d2b14,
-which is release 2.1 (run R119). Figures of the layouts are release 2.1's where a run of release
-2.1 gave them (runs R112 to R117), and release 2.0's otherwise, marked
-by their runs.
+Release 2.2 is release 2.1 with ECO 2 on the top, the address error bit
+of ``STATUS`` (Sections 4 and 9), made in the metal layers alone. Its
+ports, pins, outline, supplies, budgets and partition are release 2.1's,
+and ``clk`` runs at 0.9375 ns. ECO 2's top is signed off at that period
+in a whole run (run R123). Figures of the layouts are release 2.2's
+where a run of release 2.2 gave them (runs R121 to R123), release 2.1's
+where that release's run stands for both (the partition, runs R112 to
+R117), and release 2.0's otherwise, marked by their runs.
 Figures are marked with the run that gave them, and Section 8 lists
 those that are estimates. Figures of analyses that were not repeated are
 marked as an earlier release's. The clock insertion at the stream port
@@ -66,7 +66,8 @@ File                        Written by                                   Content
 ``<level>_shift.sdc``       ``write_sdc`` in                             shift-mode constraints, values resolved
                             ``scripts/handoff_sdc.tcl``
 ``<level>_spares.csv``      ``scripts/check_spares.py`` from the final   spare cells: instance, cell, place (lower
-                            DEF, once the spare check passes             left, um), orientation and cluster
+                            DEF, once the spare check passes             left, um), orientation and cluster, and
+                                                                         at the top whether ECO 2 used the cell
 ==========================  ===========================================  ============================================
 
 The spare lists serve a later fix in the metal layers alone
@@ -76,7 +77,9 @@ function within 30 um of one. A fix picks its cells from the list by
 place and cluster, and its edit list is applied by the flow's metal-only
 ECO step. The spares are outside the scan chains, their flip-flops are
 sinks of the level's clock tree, and their inputs are tied and their
-outputs open in the hand-off netlists. A change of the partition in
+outputs open in the hand-off netlists, but for the nine cells of
+clusters 00 and 22 that ECO 2 connected, which the top's list marks. A
+change of the partition in
 metal alone keeps its pins and outline, as the rehearsal's sign-off
 compared them (runs R115 and R116), so the top takes its new views and
 GDS without a change of its own floorplan.
@@ -443,6 +446,19 @@ abstract differences (Section 6)        run R97, the SRAM's typical view
 9 Releases
 ==========
 
+Release 2.2 is release 2.1 with ECO 2 on the top (specification, Section
+8). For chip integration the change is bit 3 of ``STATUS`` (Section 4),
+the top's netlist, DEF, GDS, SPEF and Liberty, which change by 24 nets
+routed again and no cell added, removed, resized or moved, and the scan
+description, whose top chain 2 holds one more stage (1,524) and now
+shifts out true (Ionian-TAE scan chains and stagger description, Section
+2). The ports, pins, pin order, outline, clock tree, supplies, bump grid,
+budgets and the partition's views are release 2.1's, the partition's
+byte for byte (``make handoff-partition-check``). Its views are built by
+``make signoff`` and ``make handoff`` in a clean checkout of the release
+commit, which rebuilds release 2.1's top as ECO 2's start and applies
+the edit list to it.
+
 Release 2.1 adds spare cells: 20 clusters of 20 cells in the partition
 and 23 in the top, outside the scan chains, with their flip-flops on the
 clock trees, listed in the hand-off (Section 2). For chip integration the
@@ -565,4 +581,6 @@ count of synchronizers other than the level's own (24 in the top), a
 first stage without its second, a pair without a timed path, a placement
 line of the DEF that it cannot read, and a DEF whose placement differs
 from the timed database. ``make synchronizers-bad`` runs it on the top
-with a second-stage name that no register has, and it must fail.
+with a second-stage name that no register has, and it must fail. On
+release 2.2's top the distances are the same and the slacks are within
+0.4 ps of those above (run R122), since ECO 2 moves no cell.

@@ -116,4 +116,7 @@ R116  8fe4991   tae_top   metal-only rehearsal            +17.0     0         +1
 R117  8fe4991   engine    own checks                      +15.3     0         +10.1        \-        \-   \-          spares.rst
 R118  73e3b00   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          spares.rst
 R119  f2d2b14   engine    release 2.1, release bars       +15.3     0         +11.0        \-        0    \-          spares.rst
+R121  7a85f20   tae_top   ECO 2, metal only, back end     +15.3     0         +11.0        \-        0    3,794.4     eco2.rst
+R122  990a981+  engine    own checks, release 2.2         +15.3     0         +10.1        \-        \-   \-          eco2.rst
+R123  4e83a6d+  tae_top   ECO 2 sign-off, recorded        +15.3     0         +11.0        \-        0    3,794.4     eco2.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
