@@ -321,7 +321,9 @@ handoff-partition-check: $(HANDOFF)/SHA256SUMS $(HANDOFF_PARTITION_DIGESTS)
 
 handoff-partition-check-bad: $(HANDOFF)/SHA256SUMS $(HANDOFF_PARTITION_DIGESTS)
 	@mkdir -p $(HANDOFF_WORK)/bad
-	@grep -v '^#' $(HANDOFF_PARTITION_DIGESTS) | sed '1s/^./0/;1s/^00/01/' > $(HANDOFF_WORK)/bad/partition_digests.txt
+	@grep -v '^#' $(HANDOFF_PARTITION_DIGESTS) | sed '1s/^0/X/;1s/^[1-9a-f]/0/;1s/^X/1/' > $(HANDOFF_WORK)/bad/partition_digests.txt
+	@! cmp -s $(HANDOFF_WORK)/bad/partition_digests.txt <(grep -v '^#' $(HANDOFF_PARTITION_DIGESTS)) \
+	  || { echo "the bad list equals the committed one"; exit 1; }
 	@if (cd $(HANDOFF) && sha256sum --check --strict --quiet $(abspath $(HANDOFF_WORK))/bad/partition_digests.txt); then \
 	  echo "a changed partition digest passed"; exit 1; fi
 	@echo "the check failed on a changed partition digest, as it must"
