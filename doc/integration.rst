@@ -23,7 +23,8 @@ Release 2.2 is release 2.1 with ECO 2 on the top, the address error bit
 of ``STATUS`` (Sections 4 and 9), made in the metal layers alone. Its
 ports, pins, outline, supplies, budgets and partition are release 2.1's,
 and ``clk`` runs at 0.9375 ns. ECO 2's top is signed off at that period
-in a whole run (run R123). Figures of the layouts are release 2.2's
+in a whole run (run R123) and under the release bars on a clean checkout
+of commit 3b1cfd2, which is release 2.2 (run R124). Figures of the layouts are release 2.2's
 where a run of release 2.2 gave them (runs R121 to R123), release 2.1's
 where that release's run stands for both (the partition, runs R112 to
 R117), and release 2.0's otherwise, marked by their runs.
@@ -454,10 +455,13 @@ description, whose top chain 2 holds one more stage (1,524) and now
 shifts out true (Ionian-TAE scan chains and stagger description, Section
 2). The ports, pins, pin order, outline, clock tree, supplies, bump grid,
 budgets and the partition's views are release 2.1's, the partition's
-byte for byte (``make handoff-partition-check``). Its views are built by
-``make signoff`` and ``make handoff`` in a clean checkout of the release
-commit, which rebuilds release 2.1's top as ECO 2's start and applies
-the edit list to it.
+byte for byte (``make handoff-partition-check``). Release 2.2 is commit
+3b1cfd2. Its views are built by ``make signoff`` and ``make handoff`` in a
+clean checkout of that commit, which rebuilds release 2.1's top as ECO 2's
+start and applies the edit list to it. That checkout ran in run R124
+(65 minutes 39 seconds), rebuilt the layouts whose figures this document
+gives byte for byte, and gave SIGNOFF PASS under the release bars on the
+partition, on release 2.1's top and on ECO 2's top.
 
 Release 2.1 adds spare cells: 20 clusters of 20 cells in the partition
 and 23 in the top, outside the scan chains, with their flip-flops on the

@@ -240,7 +240,47 @@ Section 8.2 table and the scan specification's inverter links. The review
 ran after the first layout (R121), since the metal-only step takes a
 minute.
 
-10 Not checked
+10 Release run (R124)
+=====================
+
+Release 2.2 is commit 3b1cfd2. A clean checkout of it beside the
+specification's lock, with an empty build folder and an environment of
+``PATH`` and an empty ``HOME`` alone, ran::
+
+    make -j3 -k signoff handoff SIGNOFF_JOBS=8 NUM_CORES=6 SIGNOFF_FLAGS=--release
+
+in 65 minutes 39 seconds. It rebuilt release 2.1's top as ECO 2's start,
+equal to R119's files (``eco2-start``), derived the same edit list, and
+built ECO 2's final top with the same DEF, netlist and SPEF, byte for
+byte, and the same GDS content as the working build of R121. Under the
+release bars, one run after another::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 57 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tae_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks passed 17 of 19 steps, ECO 2's start, edit list, proof,
+endpoint, gate-level ring run (at 0.9375 ns, 235 checks, 0 failed) and
+released-RTL steps among them, and failed on the two pending items alone
+(clock insertion, the partitions' IR share), which left make's exit
+status at 2 under ``-k``. The hand-off wrote its 29 views with ECO 2's
+top (``SHA256SUMS`` checksum 0e608d1fcae07745), the top's spare list with
+nine cells marked as used. ``make handoff-partition-check``, run after it
+in the same checkout, found all 14 partition views equal to R119's. Its
+bad input, run then too, passed a list in which the changed digest was
+the same as before, because the first digest began with 0; the target
+was corrected after the release commit, and the corrected bad input
+fails as it must.
+
+11 Not checked
 ==============
 
 - The sign-off command's bench and gatesim checks run on the patched RTL
