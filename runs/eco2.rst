@@ -280,7 +280,16 @@ the same as before, because the first digest began with 0; the target
 was corrected after the release commit, and the corrected bad input
 fails as it must.
 
-11 Not checked
+11 Continuous integration (R125)
+================================
+
+A clean clone of commit c7c36a0 ran ``.ci/run`` with ``PATH`` and an
+empty ``HOME`` alone: 12 of 12 steps passed in 18 minutes 33 seconds.
+The new step runs the sign-off command's lock, design, bench, coverage
+and mutant checks on ECO 2's patched copy (``eco2-function``, 490 s), the
+longest step beside the top's own (363 s).
+
+12 Not checked
 ==============
 
 - The sign-off command's bench and gatesim checks run on the patched RTL

@@ -120,4 +120,5 @@ R121  7a85f20   tae_top   ECO 2, metal only, back end     +15.3     0         +1
 R122  990a981+  engine    own checks, release 2.2         +15.3     0         +10.1        \-        \-   \-          eco2.rst
 R123  4e83a6d+  tae_top   ECO 2 sign-off, recorded        +15.3     0         +11.0        \-        0    3,794.4     eco2.rst
 R124  3b1cfd2   engine    release 2.2, release bars       +15.3     0         +11.0        \-        0    \-          eco2.rst
+R125  c7c36a0   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          eco2.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
