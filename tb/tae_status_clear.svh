@@ -24,7 +24,7 @@
   endfunction
 
   function automatic logic [15:0] expected_status();
-    return {13'd0, expect_bias_error, expect_load_error, 1'b0};
+    return {12'd0, expect_address_error, expect_bias_error, expect_load_error, 1'b0};
   endfunction
 
   function automatic void compare_status(string label, logic [15:0] value, logic [15:0] expected);

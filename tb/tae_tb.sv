@@ -99,6 +99,7 @@ module tae_tb;
   bit          armed                = 1'b0;
   bit          expect_load_error    = 1'b0;
   bit          expect_bias_error    = 1'b0;
+  bit          expect_address_error = 1'b0;
   realtime     settings_change_ns   = -1000.0;
   realtime     header_gate_ns       = 0.0;
   int          settings_busy        = 0;
@@ -331,7 +332,7 @@ module tae_tb;
   task automatic check_counters();
     logic [15:0] status;
     #300;
-    status = {13'd0, expect_bias_error, expect_load_error, 1'b0};
+    status = {12'd0, expect_address_error, expect_bias_error, expect_load_error, 1'b0};
     u_ring.expect_read(REG_STATUS, status, "STATUS");
     u_ring.expect_read(REG_ROWS, 16'(u_score.rows_since_reset), "ROWS");
   endtask
@@ -989,20 +990,25 @@ module tae_tb;
     u_ring.expect_read(REG_STATUS, 16'h0000, "STATUS");
     u_ring.expect_read(REG_ROWS, 16'h0000, "ROWS");
 
-    // Writes to read-only and unused addresses are ignored, unused reads are 0
+    // Writes to read-only and unused addresses change no register, unused
+    // reads are 0. Those at unused addresses set the address error, whose
+    // checks are counted apart with the other address error cases.
     ring_write(REG_ID, 16'h0000);
     ring_write(REG_STATUS, 16'hFFFF);
     ring_write(REG_ROWS, 16'h1234);
     ring_write(8'h06, 16'hFFFF);
     ring_write(8'hFF, 16'hFFFF);
+    expect_address_error = 1'b1;
     check_registers();
-    u_ring.expect_read(REG_STATUS, 16'h0000, "STATUS");
+    check_address_status("ring test: STATUS after writes at unused addresses");
     u_ring.expect_read(REG_ROWS, 16'h0000, "ROWS");
     u_ring.expect_read(8'h06, 16'h0000, "unused 0x06");
     u_ring.expect_read(8'h07, 16'h0000, "unused 0x07");
     u_ring.expect_read(8'h10, 16'h0000, "unused 0x10");
     u_ring.expect_read(8'h81, 16'h0000, "unused 0x81");
     u_ring.expect_read(8'hFF, 16'h0000, "unused 0xFF");
+    check_address_status("ring test: STATUS after reads at unused addresses");
+    clear_address_error("ring test: clear ahead of the checks below");
 
     // Commands for other nodes pass with the hop count less one
     words = '{u_ring.command(0, 3, REG_ID), 16'hBEEF};
@@ -1255,6 +1261,7 @@ module tae_tb;
 
   `include "tae_tb_reset_cases.svh"
   `include "tae_status_clear.svh"
+  `include "tae_address_error.svh"
 
   // ==========================================================================
   // Main sequence
@@ -1310,6 +1317,7 @@ module tae_tb;
       "ring": begin
         test_ring();
         test_status_clear();
+        test_address_error();
       end
       "gates":      test_gates();
       "workload":   test_workload();
