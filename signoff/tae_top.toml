@@ -113,7 +113,7 @@ reason = "settings and framing error clears held in the ring domain from the req
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_node.status_core", "u_reg_node.rows_gray_core"]
-reason = "status levels, and the row count in Gray code, one two-stage synchronizer a bit"
+reason = "status levels, one two-stage synchronizer a bit; the row count in Gray code, one two-stage synchronizer a bit, taken in the ring domain only when two successive samples agree, since a core reset changes several of its bits on one edge"
 
 # ----------------------------------------------------------------------------
 # Power window of the workload run

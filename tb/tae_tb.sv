@@ -253,13 +253,17 @@ module tae_tb;
 
   localparam realtime RING_PERIOD_NS = 10.0;
 
+  // Added once to a low phase of ring_clk, to move its phase against clk
+  realtime ring_stretch_ns = 0.0;
+
   // First edge at 3.3 ns keeps the ring clock off the core clock's grid
   task automatic run_ring_clock();
     #3.3;
     forever begin
       ring_clk = 1'b1;
       #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
-      #(RING_PERIOD_NS / 2.0);
+      #(RING_PERIOD_NS / 2.0 + ring_stretch_ns);
+      ring_stretch_ns = 0.0;
     end
   endtask
 
@@ -1262,6 +1266,7 @@ module tae_tb;
   `include "tae_tb_reset_cases.svh"
   `include "tae_status_clear.svh"
   `include "tae_address_error.svh"
+  `include "tae_rows_crossing.svh"
 
   // ==========================================================================
   // Main sequence
@@ -1312,6 +1317,7 @@ module tae_tb;
         test_core_reset();
         test_short_reset();
         test_long_row();
+        test_rows_crossing(1'b0);
       end
       "ring_reset": test_ring_reset();
       "ring": begin
@@ -1322,6 +1328,7 @@ module tae_tb;
       "gates":      test_gates();
       "workload":   test_workload();
       "vectors":    test_vectors();
+      "rows_crossing": test_rows_crossing(1'b1);
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -54,7 +54,15 @@ module reg_node (
     );
   end
 
-  // ROWS crosses in Gray code. Each sample is then the old or the new count.
+  // ROWS crosses in Gray code, one synchronizer a bit. A row changes one
+  // bit of the count, but a core reset can change several on one edge, and
+  // their synchronizers may resolve that edge differently, so that one
+  // sample mixes the old and the new count. The ring domain therefore takes
+  // a sample only when it equals the sample before it, and otherwise keeps
+  // the count that it took last. Only a core reset changes several bits,
+  // and the count then stays 0 for far longer than two ring_clk cycles, so
+  // a mixed sample is never repeated. The hold costs reads of ROWS one
+  // ring_clk edge.
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_rows_sync
     tae_sync u_rows_sync (
       .clk      (ring_clk),
@@ -63,9 +71,20 @@ module reg_node (
     );
   end
 
+  logic [15:0] rows_gray_previous;
+  logic [15:0] rows_gray_kept;
+  logic [15:0] rows_gray_taken;
+
+  assign rows_gray_taken = (rows_gray_ring == rows_gray_previous) ? rows_gray_ring : rows_gray_kept;
+
+  always_ff @(posedge ring_clk) begin
+    rows_gray_previous <= rows_gray_ring;
+    rows_gray_kept     <= rows_gray_taken;
+  end
+
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      rows_ring[bit_index] = ^(rows_gray_ring >> bit_index);
+      rows_ring[bit_index] = ^(rows_gray_taken >> bit_index);
     end
   end
 
