@@ -331,6 +331,91 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "Port registers: $lifted changes to late leaves"
 
+# A port register that is still more than 40 ps late moves to the nearest
+# leaf of its own clock net (the same gate or root, named after the leaf's
+# last "__"), within 40 um, whose registers arrive within 15 ps of the
+# mean, where that brings it within 30 ps of the mean and moves no other
+# port register further out. The passes above change whole leaves, and a
+# leaf whose other registers arrive near the mean can keep a late port
+# register (the bias ingress's ready register in the spine, R127). The
+# reset synchronizers stay: rst_n and ring_rst_n are bounded by a maximum
+# delay from the port, not by a budget against the clock.
+proc leaf_arrivals {block} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {$sink eq "" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set sink [$iterm getInst]
+            }
+        }
+        if {$driver ne "" && $sink ne ""} {
+            set arrival [clk_arrival [get_pins [$sink getName]/CLK]]
+            if {$arrival ne ""} {
+                lappend leaves [list $net $driver $arrival]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc clock_root {net} {
+    return [lindex [split [string map {__ \x01} [$net getName]] \x01] end]
+}
+
+set moved 0
+set leaves [leaf_arrivals $block]
+dict for {name arrival} $port_arrival {
+    lassign [spread $port_arrival] mean early late
+    if {$arrival <= $mean + 40.0 || [string match *reset_sync* $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set candidates {}
+    foreach leaf $leaves {
+        lassign $leaf net driver leaf_arrival
+        if {$net eq $old_net || [clock_root $net] ne [clock_root $old_net]
+            || abs($leaf_arrival - $mean) > 15.0} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance <= 40.0} {
+            lappend candidates [list $distance $net]
+        }
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set new_arrivals [port_arrivals]
+        lassign [spread $new_arrivals] new_mean new_early new_late
+        if {$new_late <= $late && $new_early >= $early
+            && [dict get $new_arrivals $name] - $new_mean <= 30.0} {
+            set port_arrival $new_arrivals
+            incr moved
+            puts [format "Port registers: %s from %s to %s (%.1f um), now %+.1f to %+.1f ps about the mean" \
+                $name [$old_net getName] [$net getName] $distance $new_early $new_late]
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+    }
+}
+set port_arrival [port_arrivals]
+puts "Port registers: $moved late registers moved to another leaf"
+
 estimate_parasitics -placement
 
 lassign [spread [port_arrivals]] mean early late
