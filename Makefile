@@ -15,8 +15,14 @@ include tools/flow.mk
 -include flow/head.mk
 -include flow/top.mk
 -include flow/rehearsal.mk
--include eco/eco2/eco2.mk
--include tools/eco2.mk
+-include tools/top_equiv.mk
+
+# The top's final layout, which the own checks, the picture and the
+# hand-off read. Release 2.3 lays the top out anew from the RTL, so no
+# spare cell of it is in use.
+RELEASE_TOP_RESULTS := $(TOP_RESULTS)
+RELEASE_TOP_FINAL   := $(TOP_FINAL)
+RELEASE_TOP_USED    :=
 
 # ----------------------------------------------------------------------------
 # The project's own checks
@@ -53,7 +59,7 @@ ci:
 	scripts/ci_steps.sh \
 	  "model|$(MAKE) model-selftest" \
 	  "function|signoff run signoff/tae_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function" \
-	  "eco2-function|$(MAKE) eco2-design && signoff run signoff/tae_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_eco2_function" \
+	  "rows-crossing|$(MAKE) rows-crossing rows-crossing-bad" \
 	  "head-design|signoff run signoff/tae_head.toml --only lock,design --out build/signoff/ci_head_design" \
 	  "head-place|$(MAKE) head-check" \
 	  "head-equivalence|$(MAKE) head-equiv-placed" \
@@ -73,10 +79,10 @@ SIGNOFF_JOBS ?= 4
 # Extra options of the sign-off runs, such as --release or --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-head signoff-top signoff-eco2 own-checks
+.PHONY: signoff signoff-head signoff-top own-checks
 
-# Both levels of the 1,066.6 MHz speed grade, and ECO 2 on the top
-signoff: signoff-head signoff-top signoff-eco2 own-checks
+# Both levels of the 1,066.6 MHz speed grade, one whole run at a time
+signoff: signoff-head signoff-top own-checks
 
 signoff-head: head-final head-views
 	signoff run signoff/tae_head.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -84,13 +90,9 @@ signoff-head: head-final head-views
 signoff-top: signoff-head top-final
 	signoff run signoff/tae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# One whole sign-off run at a time, so ECO 2's follows the top's.
-signoff-eco2: signoff-top eco2-final eco2-design
-	signoff run signoff/tae_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
 # The project's own checks; every one runs even when one before it fails.
 # The peak and idle simulations of the power check run side by side.
-own-checks: head-final eco2-final
+own-checks: head-final top-final
 	scripts/ci_steps.sh \
 	  "scan-shift|$(MAKE) scan-shift" \
 	  "reset-xcheck|$(MAKE) reset-xcheck reset-xcheck-top" \
@@ -105,12 +107,9 @@ own-checks: head-final eco2-final
 	  "spares|$(MAKE) spare-check" \
 	  "spares-bad-input|$(MAKE) spare-check-bad" \
 	  "synchronizers|$(MAKE) synchronizers synchronizers-bad" \
-	  "eco2-start|$(MAKE) eco2-start-check eco2-start-check-bad" \
-	  "eco2-edits|$(MAKE) eco2-edits-check eco2-edits-bad" \
-	  "eco2-equivalence|$(MAKE) eco2-equiv eco2-equiv-bad" \
-	  "eco2-paths|$(MAKE) eco2-paths" \
-	  "eco2-gate-bench|$(MAKE) eco2-gate-bench" \
-	  "eco2-bench-released|$(MAKE) eco2-bench-released"
+	  "rows-crossing|$(MAKE) rows-crossing rows-crossing-bad" \
+	  "top-equivalence|$(MAKE) top-equiv top-equiv-bad" \
+	  "gate-bench|$(MAKE) gate-bench"
 
 # ----------------------------------------------------------------------------
 # Floorplan pictures, drawn from the final DEFs of both levels

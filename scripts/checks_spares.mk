@@ -51,15 +51,6 @@ spare-list: scripts/check_spares.py $(SPARE_CONTENT)
 	@mkdir -p $(SPARE_BUILD) $(SPARE_LISTS)
 	@status=0; $(call spare_list,tae_head); $(call spare_list,tae_top); exit $$status
 
-# ECO 2's final top, with the spares of its edit list left out of the tie
-# and open-output items
-.PHONY: spare-check-eco2
-
-spare-check-eco2: scripts/check_spares.py $(SPARE_CONTENT)
-	@mkdir -p $(SPARE_BUILD)
-	@$(call spare_run,tae_top,$(ECO2_FINAL)/tae_top.def,$(SPARE_BUILD)/tae_top_eco2.txt,--used $(ECO2_EDITS),$(ECO2_FINAL)/tae_top.v); \
-	  status=$$?; cat $(SPARE_BUILD)/tae_top_eco2.txt; exit $$status
-
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ SYNC_LEVELS := tae_head tae_top
 
 # Each level's database, with its extraction and DEF beside it by default.
 # Another layout of a level is timed by naming its database alone, such as
-# SYNC_DB_tae_top=$(TOP_WORK)/results/asap7/tae_top/eco2/6_final.odb.
+# SYNC_DB_tae_top=$(TOP_WORK)/results/asap7/tae_top/rehearsal/6_final.odb.
 SYNC_DB_tae_head   ?= $(HEAD_RESULTS)/6_final.odb
 SYNC_DB_tae_top    ?= $(RELEASE_TOP_RESULTS)/6_final.odb
 SYNC_SPEF_tae_head ?= $(SYNC_DB_tae_head:.odb=.spef)

@@ -14,13 +14,14 @@ HANDOFF_MODES   := func shift
 # Final databases of both levels
 # ----------------------------------------------------------------------------
 
-# Release 2.2 hands off the top after ECO 2, with release 2.1's partition.
-HANDOFF_TOP_ODB      ?= $(ECO2_RESULTS)/6_final.odb
-HANDOFF_TOP_GDS      ?= $(ECO2_FINAL)/tae_top.gds
-HANDOFF_TOP_NETLIST  ?= $(ECO2_FINAL)/tae_top.v
-HANDOFF_TOP_SPEF     ?= $(ECO2_FINAL)/tae_top.spef
-HANDOFF_TOP_DEF      ?= $(ECO2_FINAL)/tae_top.def
-HANDOFF_TOP_EDITS    ?= $(ECO2_EDITS)
+# Release 2.3 hands off its new top, with release 2.1's partition. An
+# edit list, where a metal-only fix connects spares, marks them as used.
+HANDOFF_TOP_ODB      ?= $(RELEASE_TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS      ?= $(RELEASE_TOP_FINAL)/tae_top.gds
+HANDOFF_TOP_NETLIST  ?= $(RELEASE_TOP_FINAL)/tae_top.v
+HANDOFF_TOP_SPEF     ?= $(RELEASE_TOP_FINAL)/tae_top.spef
+HANDOFF_TOP_DEF      ?= $(RELEASE_TOP_FINAL)/tae_top.def
+HANDOFF_TOP_EDITS    ?=
 HANDOFF_HEAD_ODB     ?= $(HEAD_RESULTS)/6_final.odb
 HANDOFF_HEAD_GDS     ?= $(HEAD_FINAL)/tae_head.gds
 HANDOFF_HEAD_NETLIST ?= $(HEAD_FINAL)/tae_head.v
@@ -90,11 +91,11 @@ $(HANDOFF)/tae_head_spares.csv: $(HEAD_FINAL)/tae_head.def $(HEAD_FINAL)/tae_hea
 	@mkdir -p $(SPARE_BUILD) $(HANDOFF)
 	@status=0; $(call spare_list,tae_head); exit $$status
 
-# The top's list marks the spares that the fix connected.
+# The top's list marks the spares that a fix connected, if any.
 $(HANDOFF)/tae_top_spares.csv: $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_EDITS) scripts/check_spares.py \
                                $(SPARE_CONTENT) $(HEAD_LEF)
 	@mkdir -p $(SPARE_BUILD) $(HANDOFF)
-	@status=0; $(call spare_list,tae_top,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_NETLIST),--used $(HANDOFF_TOP_EDITS)); exit $$status
+	@status=0; $(call spare_list,tae_top,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_NETLIST),$(if $(HANDOFF_TOP_EDITS),--used $(HANDOFF_TOP_EDITS))); exit $$status
 
 # ----------------------------------------------------------------------------
 # LEF and Liberty
@@ -309,11 +310,11 @@ abstract-compare-bad: $(ABSTRACT_FIGURES)
 # Partition views of release 2.1
 # ----------------------------------------------------------------------------
 
-# Release 2.2 hands off release 2.1's partition: every partition view must
+# Release 2.3 hands off release 2.1's partition: every partition view must
 # equal R119's byte for byte, and a list with one digest changed must fail.
 .PHONY: handoff-partition-check handoff-partition-check-bad
 
-HANDOFF_PARTITION_DIGESTS := eco/eco2/partition_digests.txt
+HANDOFF_PARTITION_DIGESTS := scripts/partition_digests.txt
 
 handoff-partition-check: $(HANDOFF)/SHA256SUMS $(HANDOFF_PARTITION_DIGESTS)
 	@cd $(HANDOFF) && grep -v '^#' $(abspath $(HANDOFF_PARTITION_DIGESTS)) | sha256sum --check --strict

@@ -54,15 +54,8 @@ module reg_node (
     );
   end
 
-  // ROWS crosses in Gray code, one synchronizer a bit. A row changes one
-  // bit of the count, but a core reset can change several on one edge, and
-  // their synchronizers may resolve that edge differently, so that one
-  // sample mixes the old and the new count. The ring domain therefore takes
-  // a sample only when it equals the sample before it, and otherwise keeps
-  // the count that it took last. Only a core reset changes several bits,
-  // and the count then stays 0 for far longer than two ring_clk cycles, so
-  // a mixed sample is never repeated. The hold costs reads of ROWS one
-  // ring_clk edge.
+  // ROWS crosses in Gray code. A core reset changes several bits on one
+  // edge, so a sample is taken only when it equals the one before it.
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_rows_sync
     tae_sync u_rows_sync (
       .clk      (ring_clk),
