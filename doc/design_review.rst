@@ -16,7 +16,8 @@ data registers were gated for release 1.1 (third review, against the
 requirements and the changed Section 3.4 alone). Later reviews took one
 change each, and the sixth took the spare-cell section of release 2.1
 before the layout was signed off. The seventh took ECO 2 before its layout
-was accepted. The reviews worked concrete cases through
+was accepted, and the eighth the hold on the ``ROWS`` crossing of release
+2.3. The reviews worked concrete cases through
 the plan and kept only faults that they could show with a failing case.
 The first review covered ordinary operation, limits and mode changes, and
 budgets. The second covered the bias tile hand-over between heads, the
@@ -347,3 +348,48 @@ was checked when the synchronizers were listed for the integration notes
 (integration notes, Section 10): in release 2.1 the two stages of that
 synchronizer stand 1.2 um apart, and the synchronizer with stages 54.6 um
 apart is the core reset synchronizer.
+
+The eighth review took the hold on the ``ROWS`` crossing (specification,
+Section 3.5, and interface specification, Sections 5.2, 5.4, 6.1 and 7)
+with the register node's RTL, against the requirements alone. It worked
+resets close to a row's completion, resets in a row, ring resets, power-up
+and every read edge through the RTL by hand, ran no simulation and read
+no layout. Its findings and their fixes are listed below.
+
+=====  ==============================================  =========  ==============================================  ====================================
+Row    Failing case                                    Severity   Fix                                             Cover
+=====  ==============================================  =========  ==============================================  ====================================
+R-61   A row completes 15 ns before a core reset       major      The interface specification (Section 5.2)       Not simulated: the trials of
+       (count n to n + 1 at 0.5 ns, to 0 at 15.5 ns,              states that the lag holds for a count that      ``test=rows_crossing`` reset from a
+       ring edges every 10 ns). The sample of n + 1               stays unchanged until the second ``ring_clk``   count that has stood for 300 ns
+       never equals the one before it, so reads go                edge after its change, and that a row
+       from n to 0 and n + 1 is never read, while the             completed less than two ``ring_clk`` periods
+       draft said every read returns the count before             before a core reset can be skipped, reads
+       the reset or after it                                      going from the count before it to 0. The RTL
+                                                                  is unchanged: every value read is a count the
+                                                                  engine held
+R-62   The specification bounded the skipped           document   "less than two ``ring_clk`` periods"            Section 3.5
+       increment to a row completed "less than one
+       ``ring_clk`` period" before the reset
+R-63   The list of mixed samples for a change from 5   document   The list reads 1, 2, 3, 4, 6 or 7               Section 3.5
+       to 0 left out 3 (Gray 010)
+R-64   The rule for ``STATUS`` bits 0 to 2 named two   minor      Both specifications give the rule for any       ``test=ring`` (status clear run) for
+       causes only, and gave no read edge, so a                   number of changed bits and any cause, edge by   the edges outside the window;
+       verifier could not test it                                 edge: reads on the second edge or earlier old,  no run resolves a bit late there
+       (a core reset with ``busy`` and both errors at             the third new unless the change fell in the
+       1 changes three bits)                                      first edge's setup window, each bit then old
+                                                                  or new, the fourth and later new
+R-65   The argument that a mixed sample is never       document   Section 3.5 gives the reason that holds: a      ``test=rows_crossing`` with the
+       taken rested on the count staying 0 for                    second change of several bits in the next       synchronizer model (``make
+       "hundreds of ``clk`` cycles"; it holds without             edge's window would need a second core reset    rows-crossing``)
+       it, and needs instead the bits' skew to stay               10 ns later with two rows between, and the
+       below a ``ring_clk`` period                                crossing's paths are bounded to one ``clk``
+                                                                  period (``set_max_delay 937.5``)
+=====  ==============================================  =========  ==============================================  ====================================
+
+Two further notes were left as they stand. The lag of Section 5.2 counts
+from the change of the synchronized register in the core, which a port
+does not show, as it did before this change. Section 5.4's figures assume
+that no ``clk`` edge falls within a setup window at the nominal clocks,
+which holds only for the testbench's phases, since the clocks are
+asynchronous.

@@ -16,12 +16,12 @@ rules: a beat transfers on a rising edge of ``clk`` at which ``tvalid`` and
 transfers. ``s_load_tready`` is 0 while the load stream is idle and rises
 on the first edge at which ``s_load_tvalid`` is 1, so the first beat after
 an idle stream transfers one cycle after it is offered. It stays 1 for
-three cycles after ``s_load_tvalid`` falls.
+four cycles after ``s_load_tvalid`` falls.
 
 ==================  =====  =====  =============  =======================================
 Port                Dir    Bits   Clock          Function
 ==================  =====  =====  =============  =======================================
-``clk``             in     1                     core clock, 937.5 MHz
+``clk``             in     1                     core clock, 1,066.6 MHz (0.9375 ns)
 ``rst_n``           in     1      async          core reset, active low
 ``s_load_tdata``    in     512    ``clk``        query, key, value, gate and header data
 ``s_load_tuser``    in     4      ``clk``        beat kind [2:0], head pair [3]
@@ -88,11 +88,14 @@ queries  for each query: query pair 0, query pair 1, gate pair 0, gate pair 1
 
 The engine counts beats from the header, and a beat of a reserved kind
 counts as a beat of the row. The load framing error bit of ``STATUS`` is
-set by a reserved kind, by an ``s_load_tlast`` that does not fall on the
-last counted beat, by a header with ``s_load_tlast`` at 1, and by a beat
-other than a header between rows. A header inside a row also sets it and
-starts a new count. The bit has no other effect, and a source that breaks
-the stated order gets undefined results.
+set by a reserved kind, by an ``s_load_tlast`` at 1 on any beat but the
+last counted one, or at 0 on that beat, by a header with ``s_load_tlast``
+at 1, and by a beat other than a header between rows. A header inside a
+row also sets it and starts a new count. The bit is set when the beat
+leaves the ingress's input buffer (Section 2.3), within two ``clk`` edges,
+not when it transfers on the port. A misplaced or missing tlast has no
+other effect, and the engine keeps counting from the header; any other
+break of the stated order gives undefined results.
 
 2.2 Row header
 --------------
@@ -126,7 +129,7 @@ load ingress accepts one beat a cycle.
 
 A row header therefore never waits for a query of the previous row. Once
 the partitions have taken every beat of the previous row, and fewer than
-four rows are outstanding, ``s_load`` takes the header and each of the four
+three rows are outstanding, ``s_load`` takes the header and each of the four
 beats after it on the third ``clk`` edge after it is offered at the latest.
 
 3 Bias stream
@@ -150,16 +153,25 @@ ending node     head 0 to 3, key 0 to nk - 1                            query 16
 
 Byte ``i`` is ``s_bias_tdata[8i+7:8i]``. Bytes for keys at or above the
 key count, or queries at or above the query count, are stored or dropped
-and never used. ``s_bias_tlast`` is 1 on the last beat of a row. A
-mismatch sets the bias framing error bit of ``STATUS``.
+and never used. ``s_bias_tlast`` is 1 on the last beat of a row. An
+``s_bias_tlast`` at 1 on any beat but the last counted one, or at 0 on that
+beat, sets the bias framing error bit of ``STATUS``. A tile beat between
+rows and a header inside a row also set it, and the header starts a new
+count. A bias header that differs from the load header is not detected.
+The bit is set when the beat leaves the ingress's input buffer (Section
+3.2), within two ``clk`` edges, not when it transfers on the port. A
+misplaced or missing tlast has no other effect, and the engine keeps
+counting from the header; any other break of the stated order gives
+undefined results.
 
 In ending-node mode the corner-turn buffer writes 16 words after every 16
 keys of a head, and after the head's last key, with zero bytes for missing
 keys. While it writes, ``s_bias_tready`` is 0, so the stream runs at half
 rate. A tile of 256 keys is then accepted in at most 2,048 cycles, counted
-from the transfer of its first beat to that of its last, both included,
-when the source offers a beat in every cycle and the fill buffers are
-free.
+from the transfer of its first beat, or of its third when the first two
+were taken before the swap (Section 3.2), to that of its last, both
+included, when the source offers a beat in every cycle and the fill
+buffers are free.
 
 3.2 Tile buffers
 ----------------
@@ -167,9 +179,10 @@ free.
 Every head has two tile buffers, one being filled and one being read. All
 heads swap together, on the edge after both of these hold: the fill
 buffers hold a complete tile of all four heads, and every head has
-released the tile that it reads (or none was being read). Tile beats of
-the next tile are accepted only after the swap, while a header beat is
-accepted at any point between tiles. After a core reset both buffers are
+released the tile that it reads (or none was being read). The bias ingress
+holds up to two beats ahead of the fill buffers, so ``s_bias`` may take the
+first two beats of the next tile before the swap, and the rest only after
+it. A header beat is accepted at any point between tiles. After a core reset both buffers are
 empty.
 
 4 Result stream
@@ -192,8 +205,8 @@ Beat   Content
 head whose result is not ready holds back the heads after it.
 ``m_res_tvalid`` may fall between the beats of a packet, since the merge
 takes a beat from a head at most every second cycle. The merge keeps the
-query counts of up to four rows, and the load ingress holds back a row
-header while four rows are outstanding.
+query counts of up to three rows, and the load ingress holds back a row
+header while three rows are outstanding.
 
 5 Register ring
 ===============
@@ -217,10 +230,11 @@ Bits       Command word
 =========  ====================================================
 
 A node that receives a command with done at 0 and hop count 0 executes it
-and passes it on with done at 1. For a write it takes the data word, and
-for a read it replaces the data word with the register's value. A command
-with a hop count above 0 is passed on with the hop count less one, and a
-command with done at 1 is passed on unchanged. A word with bit 15 at 0 that
+and passes it on with done at 1. For a write it takes the data word and
+passes it on unchanged, and for a read it replaces the data word with the
+register's value. A command with done at 1 is passed on unchanged,
+whatever its hop count, and a command with done at 0 and a hop count above
+0 is passed on with the hop count less one. A word with bit 15 at 0 that
 follows no command is an idle word (``0x0000`` by convention).
 
 5.2 Registers
@@ -245,16 +259,32 @@ Address  Name             Mode  Reset     Function
 0x05     ``ROWS``         RO    0x0000    rows completed, modulo 2^16
 =======  ===============  ====  ========  ===============================================
 
-``busy`` is 1 while any head has a row in progress or a result to send. The
+Bits that the table does not name read 0, and writes to them are ignored.
+
+``busy`` is 1 while any head has a row in progress or a result to send,
+and until the last result beat has left the result stream. The
 framing error bits stay set until a core reset or until they are cleared
 by a write to ``STATUS`` (Section 5.4). Writing ``STATUS`` changes no other
 bit, and ``busy`` is read-only. ``ROWS`` counts rows whose last result beat
 has left the result stream. Bits 0 to 2 of ``STATUS`` and ``ROWS`` are
 taken from the core clock domain, while bit 3 is held in the ring domain
-(Section 5.5). A change in the core reaches a read whose data word arrives
-at the node on the third ``ring_clk`` edge after the change, or on the
-fourth when the change falls within a synchronizer's setup window of a
-``ring_clk`` edge.
+(Section 5.5). A change of bits 0 to 2 in the core reaches a read whose
+data word arrives at the node on the third ``ring_clk`` edge after the
+change, or on the fourth when the change falls within a synchronizer's
+setup window of a ``ring_clk`` edge. Each of these bits crosses on its
+own. When several of them change on one ``clk`` edge, whatever the cause,
+a read on the third edge after the change returns each bit's old or new
+value on its own if the change fell within the setup window of the first
+edge, and every read from the fourth edge on returns every bit new.
+
+A change of ``ROWS`` reaches a read on the fourth ``ring_clk`` edge after
+the change, or on the fifth when the change falls within a setup window,
+provided that the count stays unchanged until the second ``ring_clk`` edge
+after its change. A read of ``ROWS`` returns a count that the engine held,
+the count before a change or after it, never a mix of the two, also across
+a core reset, which changes several bits of the count on one edge. A row
+completed less than two ``ring_clk`` periods before a core reset can be
+skipped, so that reads go from the count before that row to 0.
 
 5.3 Settings and rows
 ---------------------
@@ -419,7 +449,9 @@ on the edge after ``rst_n`` falls. A result packet in progress is ended
 without its remaining beats. Every row in progress, the query slots, the
 tile buffers and the corner-turn buffer are cleared. The ring-domain
 registers keep their values, the address error bit of ``STATUS`` among
-them. Bits 0 to 2 of ``STATUS`` and ``ROWS`` return to 0.
+them. Bits 0 to 2 of ``STATUS`` and ``ROWS`` return to 0 in the core on the
+second ``clk`` edge after ``rst_n`` falls, and reads see them as Section 5.2
+states.
 
 After ``rst_n`` rises, the core domain leaves reset on the second rising
 edge of ``clk``, fetches the settings from the ring domain, and only then
@@ -427,12 +459,16 @@ raises ``s_load_tready`` and ``s_bias_tready``. The fetch request is issued
 on the fourth ``clk`` edge after ``rst_n`` rises and is taken by the next
 rising edge of ``ring_clk``. Both ready signals rise on the fourth ``clk``
 edge after the second ``ring_clk`` edge that follows that one, so a beat on
-offer transfers on the fifth. At the nominal clocks this is the 27th to
-37th ``clk`` edge after ``rst_n`` rises. A ``ring_clk`` edge that falls
+offer transfers on the fifth. At 1,066.6 MHz and 100 MHz this is the 30th
+to 41st ``clk`` edge after ``rst_n`` rises, and at 937.5 MHz the 27th to
+37th. A ``ring_clk`` edge that falls
 within the synchronizer's setup window of the request can take it one
 ``ring_clk`` cycle later. If the reset cut a settings handshake short, the
-fetch request waits until the ring domain's acknowledge of that handshake
-has fallen. Both streams must restart with a row header. A
+fetch request waits until that handshake's acknowledge has fallen. When
+that acknowledge reaches the core only after the fetch request is issued,
+the fetch captures that handshake's copy, which the ring domain loads after
+``rst_n`` rises, and both readies rise on the fourth ``clk`` edge after that
+load, as early as the sixth ``clk`` edge after ``rst_n`` rises. Both streams must restart with a row header. A
 beat offered in the first cycle after ``rst_n`` rises is held by the source
 and transfers when ``tready`` rises.
 
@@ -444,8 +480,10 @@ ring-domain registers return to their reset values on the first
 ``ring_clk`` edge after ``ring_rst_n`` falls. The core domain keeps the
 settings that it holds until the next settings handshake, which a write to
 ``CONTROL``, ``SCORE_SCALE`` or ``BIAS_SCALE``, a write to ``STATUS``
-with bit 1 or 2 at 1 or a core reset starts. A handshake in progress when the ring
-reset acts completes with the reset values. After ``ring_rst_n``
+with bit 1 or 2 at 1 or a core reset starts. A handshake whose copy is not
+loaded before the ``ring_clk`` edge on which the ring reset acts completes
+with the reset values, and one whose copy was loaded earlier completes with
+that copy. After ``ring_rst_n``
 rises, words on the first two rising edges of ``ring_clk`` are dropped, a
 word on the third may be dropped, and every word from the fourth edge on is
 processed. The ring master therefore sends only idle words in the first
@@ -472,7 +510,8 @@ bias buffer swap            waits for the last head to release its tile; a head 
                             early waits for the swap
 result stream               head order for each query; no head overtakes another
 ring write during a row     applies from the next header (Section 5.3)
-ring read during a change   returns the old or the new value
+ring read during a change   returns the old or the new value; for bits 0 to 2 of ``STATUS``,
+                            each bit's old or new value (Section 5.2)
 ==========================  =================================================================
 
 8 Partition ports
@@ -482,9 +521,8 @@ Every port of ``tae_head`` is registered on the partition's side. The
 top drives the partition's inputs from registers as well, except ``clk``
 and the static ``scan_mode``, which comes straight from its port. A handshake transfers on an edge at which valid and ready are both
 1, and each side must take a transfer in any cycle in which its own
-registered ready is 1. ``load_ready`` is 0 while ``load_valid`` has been 0
-for more than three cycles, and rises on the edge after ``load_valid``
-rises, as on the top's load stream.
+registered ready is 1. ``load_ready`` stays 1 for four cycles after ``load_valid`` falls, and
+rises on the edge after ``load_valid`` rises, as on the top's load stream.
 
 =====================  =====  =====  ==============================================
 Port                   Dir    Bits   Function

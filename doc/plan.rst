@@ -108,6 +108,13 @@ Row period, planned                    about 132,120
 Target                                 133,000         ``bench_row_cycles``
 =====================================  ==============  =========================
 
+Rows of few keys are set by the result path instead. Each head's result
+packet takes 34 cycles at the merge with the sink always ready, and the
+heads send in turn, so a query takes at least 136 cycles whatever its key
+count. Up to 64 keys this floor sets the rate, and from 80 keys on the key
+loop of 2 nk cycles does: rows of 48 keys or fewer run at 136 cycles a
+query, 64 keys at 137, 80 keys at 161, and 128 and 256 keys at 2 nk.
+
 The margin of about 880 cycles allows no idle cycle between queries. The
 query and gate registers are therefore double-buffered, and the next
 query's beats are loaded while the current query runs. The bias stream
@@ -393,7 +400,7 @@ a row has started.
 The load path is gated by the stream's valid. The load ingress of the top
 and the load interface of each partition hold ``tready`` (``load_ready``)
 low while their stream is idle, and raise it on the edge after ``tvalid``
-(``load_valid``) is seen, keeping it up for three cycles after the last
+(``load_valid``) is seen, keeping it up for four cycles after the last
 valid cycle. The input registers (the ingress FIFO entries and the
 partition's input register) are behind a gate that opens with ready, so no
 port input reaches a gate enable. The ingress's two pair registers and each
@@ -483,8 +490,9 @@ Signal              Direction                  Scheme
 ``acknowledge``     ring to core               level, follows the synchronized request
 ``shadow``,         ring to core               held data, loaded when the request is seen and held
 ``clear_shadow``                               until the request falls, captured on the acknowledge
-``status_core``,    core to ring               levels, and the row count in Gray code
-``rows_gray_core``
+``status_core``     core to ring               levels, one synchronizer a bit
+``rows_gray_core``  core to ring               row count in Gray code, one synchronizer a bit, taken
+                                               only when two successive samples agree
 ==================  =========================  =====================================================
 
 A handshake runs as follows. The core raises ``request_core`` when a fetch
@@ -517,6 +525,54 @@ without the clear, or'ed with the error found on that edge.
 The change adds four flip-flops (``clear_pending`` and ``clear_shadow``,
 two bits each) in the ring domain and no port. They are scan flip-flops
 on two of the top group's chains, as the other ring registers are.
+
+``ROWS`` crosses in Gray code, so that a completed row changes one bit of
+the synchronized word. A core reset returns the count to 0 on one ``clk``
+edge (the second after ``rst_n`` falls), which changes every set bit of
+the Gray word at once. If that edge falls within the synchronizers' setup
+window of a ``ring_clk`` edge, each first stage resolves to its bit's old
+or new value on its own, and the sample of that edge is a mix, such as 1,
+2, 3, 4, 6 or 7 for a change from 5 to 0. The ring domain therefore keeps
+the previous sample (``rows_gray_previous``) and the count that it took
+last (``rows_gray_kept``), and a read takes the sample only when it equals
+the previous one, else the kept count.
+
+A mixed sample is never taken, because it would need a second change of
+several bits in the window of the next ``ring_clk`` edge, that is a second
+core reset 10 ns after the first with at least two rows completed between
+them. Every other change between two samples is a single-bit step, so of
+two equal successive samples at least one is a count that the engine held.
+The crossing paths are bounded to one ``clk`` period
+(``set_max_delay 937.5``), so the skew between the bits stays far below a
+``ring_clk`` period. The registers take no reset: after power-up or scan
+they hold the synchronized count three ``ring_clk`` edges after it is
+defined, before the first read that a ring reset allows.
+
+A sample that differs from the one before it is taken one edge later, so
+a change reaches a read one ``ring_clk`` edge later than a plain two-stage
+crossing would give: on the fourth edge after the change, or on the fifth
+when the change falls within the setup window (interface specification,
+Section 5.2). This holds for a count that stays unchanged until the second
+``ring_clk`` edge after its change. Rows complete at least 136 ``clk``
+cycles apart (Section 2.2), so only a core reset can follow a change that
+closely. A row completed less than two ``ring_clk`` periods before a core
+reset can therefore be skipped, and reads then go from the count before
+that row to 0. The hold adds 32 ring-domain flip-flops, which are scan
+flip-flops of the top group like the other ring registers.
+
+The three ``STATUS`` bits from the core (``busy`` and the two framing
+errors) are three one-bit values, each on its own synchronizer. When
+several of them change on one ``clk`` edge, for any cause (a core reset, a
+clear of both framing errors, errors detected together, ``busy`` rising
+with an error), each read returns each bit's old or new value: reads whose
+data words arrive on the second ``ring_clk`` edge after the change or
+earlier return every bit old, a read on the third edge returns every bit
+new unless the change fell within the setup window of the first edge, in
+which case each bit is old or new on its own, and reads from the fourth
+edge on return every bit new. No hold of the ``ROWS`` kind is applied to
+them, since it would move the first read that returns a clear from
+``E6`` to ``E7`` (interface specification, Section 5.4), which the status
+clear run checks.
 
 4 Floorplan
 ===========
@@ -970,20 +1026,13 @@ from 1.643 to 1.888 mW. The engine's static
 drop at 1.25 times peak is 2.34% on VDD and 2.27% on VSS in function
 mode, against 2.39% and 2.16%.
 
-8 ECO 2
-=======
+8 Address error
+===============
 
-8.1 Function and RTL
---------------------
-
-ECO 2 adds the address error bit, bit 3 of ``STATUS``, to the register
-node of release 2.1's top. Its function is given in Section 5.5 of the
-interface specification. The RTL of record is the locked RTL with the
-patch ``eco/eco2/rtl.patch``, which changes ``rtl/top/reg_node.sv`` alone.
-The patch adds one ring-domain register and the terms below, and puts the
-register into bit 3 of the ``STATUS`` read word. Every other register and
-port keeps its function, which the equivalence proof of Section 8.5
-covers.
+The address error bit, bit 3 of ``STATUS``, records a command executed at
+an unused address. Its function is given in Section 5.5 of the interface
+specification. It is one ring-domain register of the register node, set
+and cleared by the terms below, and bit 3 of the ``STATUS`` read word.
 
 =======================  ==================================================================
 Signal                   Definition
@@ -998,108 +1047,7 @@ The set and the clear cannot meet on one edge, because the set needs an
 unused address and the clear the address of ``STATUS``. The clear of bit
 3 does not enter ``clear_write``, so it starts no settings handshake.
 
-8.2 Netlist change
-------------------
-
-The change to the start netlist is derived by ``eco/eco2/derive_edits.py``
-from the patched RTL synthesized with the top's synthesis script and from
-release 2.1's final netlist and DEF. The script finds the registers of the
-patched netlist that the start netlist lacks (``address_error`` alone) and
-those whose next state reads them (``out_word[3]``, the ring output word's
-bit 3). For the new register it takes the next state from the patched
-netlist as a truth table over its 14 support registers and ports, and
-decomposes it over nets that the start netlist already has, evaluated
-exactly over the same support. For ``out_word[3]`` it checks on random
-patterns that the next state with the new register at 0 is the start's,
-finds the control variables of the added term, and tabulates the term over
-them. Each expression is then mapped onto the kinds of the spare cluster
-(Section 7.2), from the clusters nearest the register node, and the edited
-start netlist is compared with the patched one over every pattern of the
-14 control variables and on random patterns of the data inputs before the
-list is written. The cells and their connections are listed below.
-
-===============  ===========  ================================================  ==========================
-Spare            Cell         Inputs (existing nets in release 2.1's netlist)   Output
-===============  ===========  ================================================  ==========================
-``spare_c00_12`` ``AOI21x1``  ``command_address`` bits 1 and 2, and bit 3      address below 0x06 in its
-                              (``_15031_``, ``_15174_``, ``_15178_``)           low bits
-``spare_c00_09`` ``NAND2x1``  ``command_address[7:4]`` at 0 (``_15030_``) and   ``address_unused``
-                              the output of ``spare_c00_12``
-``spare_c22_09`` ``NAND2x1``  the write of ``STATUS`` (``_15988_``) and          inverted
-                              ``ring_in[3]`` (``net21``)                         ``address_error_clear``
-``spare_c00_03`` ``INVx1``    the new register's ``QN``                         ``address_error``
-``spare_c00_07`` ``AO32x1``   ``execute``, ``data_expected`` (``_15023_``,      set or hold term
-                              ``_15024_``), ``address_unused``, and
-                              ``address_error`` with the inverted clear
-``spare_c00_05`` ``AND2x2``   the ring reset synchronizer's output, active      new register's ``D``
-                              low (``_15036_``), and the set or hold term
-``spare_c00_10`` ``NOR2x1``   the new register's ``QN`` and the inverted read   read term of bit 3
-                              of ``STATUS`` outside ring reset (``_15190_``)
-``spare_c00_11`` ``OR2x2``    ``out_word[3]``'s former ``D`` net                ``out_word[3]``'s ``D``
-                              (``eco_hold_252_net12196``) and the read term
-===============  ===========  ================================================  ==========================
-
-Two existing connections are cut: the ``D`` pin of ``out_word[3]``,
-which now takes the output of ``spare_c00_11``, and the ``SI`` pin of
-``out_word[9]``, which now takes the new register's ``QN`` (Section 8.3).
-The reset and the clear of the new register are built from existing nets,
-so no other connection changes. Where a read of ``STATUS`` executes, the
-former ``D`` of ``out_word[3]`` is 0, so the OR adds bit 3 and changes no
-other case.
-
-8.3 Register and scan
----------------------
-
-The register is the spare ``SDFHx1`` ``spare_c00_01``, which already sits
-on ``clknet_leaf_0__12770_``, a leaf of ``ring_clk`` that also clocks
-``command_address``, ``data_expected`` and ``execute`` (Section 7.5). It
-takes its synchronous reset from the AND with the ring reset net and is 0
-in ring reset, and a core reset does not reach it. It keeps the polarity
-of the synthesized netlist, in which ``D`` is the next value and ``QN``
-its complement, so ``QN`` is 1 in reset and the logic reads the bit
-through the spare inverter or as an inverted input. The ``NAND2x1`` recipe
-of Section 7.5 serves a register whose ``QN`` is read as its value.
-
-The register joins top chain 2 between two stages on its own leaf, the
-link whose detour is shortest: ``command_address[1]`` (stage 1,501) and
-``out_word[9]``. The new stage takes ``SI`` from ``command_address[1]``'s
-``QN`` and ``SE`` from that stage's retimed scan enable (``net3920``),
-and its ``QN`` drives ``out_word[9]``'s ``SI``. Both links lie on one leaf
-and hold at FF in shift by +22.6 ps and +21.0 ps (``make eco2-paths``), so
-the cluster's ``HB4xp67`` is not used. Chain 2 grows from 1,523 to 1,524
-stages, with the new stage at 1,502, and its data at ``scan_out[2]`` turns
-from inverted to true. The chains stay within 3.5% of each other (1,523
-to 1,578 stages). The chain table of the scan specification (Section 2)
-gives the new figures.
-
-8.4 Edit list and spares left
------------------------------
-
-The edit list ``eco/eco2/tae_top.eco`` holds 33 edits, one a pin, and is
-written by ``make eco2-edits``. ``make eco2-edits-check`` derives it again
-and fails where the committed list differs. Two clusters are used, and
-their remaining cells are listed below.
-
-=========  ==========================================  ==========================================================
-Cluster    Cells used                                  Cells left
-=========  ==========================================  ==========================================================
-00         ``SDFHx1``, ``INVx1``, ``AND2x2``,          ``SDFHx1``, ``DFFASRHQNx1``, ``INVx1``, ``AND2x2``,
-           ``AO32x1``, ``NAND2x1``, ``NOR2x1``,        ``AO21x1``, ``OAI21x1``, ``OAI22x1``, ``XOR2x2``,
-           ``OR2x2``, ``AOI21x1``                      ``BUFx4``, ``HB4xp67``, ties
-22         ``NAND2x1``                                 every other cell of the cluster
-=========  ==========================================  ==========================================================
-
-8.5 Checks
-----------
-
-The metal-only step (``flow/common/eco_metal.tcl``) applies the list to
-release 2.1's final database and routes the changed nets again. The
-sign-off configuration ``tae_top_eco2`` keeps the ports, the base layers,
-the placement, the pins, their order, the outline and the clock tree of
-release 2.1's final DEF under its ``frozen`` check, and its goals allow no
-cell added, removed, resized or moved and at most 150 nets routed again.
-The final netlist is proved equal to the patched RTL (``make
-eco2-equiv``), with the spare register named as synthesis names the new
-one in the proof's copy, and release 2.1's netlist is found different at
-``ring_out[3]`` (``make eco2-equiv-bad``). The spare check passes on the
-final DEF with the edit list (``make spare-check-eco2``).
+Release 2.2 added the bit to release 2.1's routed top as ECO 2, in metal
+and vias alone, from nine spare gates and a spare scan flip-flop (run
+records of ECO 2). From release 2.3 on it is part of the RTL, and the top
+is laid out with it like every other register.
