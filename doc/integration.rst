@@ -19,15 +19,16 @@ north edge and the results leave on the south edge. The ring ports,
 ``ring_rst_n`` and the scan ports sit on the west edge. Signal pins are on
 M4, M5 and M7, and the power pins on M9.
 
-Release 2.2 is release 2.1 with ECO 2 on the top, the address error bit
-of ``STATUS`` (Sections 4 and 9), made in the metal layers alone. Its
-ports, pins, outline, supplies, budgets and partition are release 2.1's,
-and ``clk`` runs at 0.9375 ns. ECO 2's top is signed off at that period
-in a whole run (run R123) and under the release bars on a clean checkout
-of commit 3b1cfd2, which is release 2.2 (run R124). Figures of the layouts are release 2.2's
-where a run of release 2.2 gave them (runs R121 to R123), release 2.1's
-where that release's run stands for both (the partition, runs R112 to
-R117), and release 2.0's otherwise, marked by their runs.
+Release 2.3 holds the row count's crossing into the ring domain until two
+samples agree, so that a read of ``ROWS`` across a core reset returns a
+count that the engine held (Sections 4 and 9), and lays the top out anew
+from its RTL, the address error bit of ``STATUS`` included. Its ports,
+pin edges and order, outline, supplies, budgets and partition are release
+2.1's, 140 pins stand up to 3.34 um from their former places, and
+``clk`` runs at 0.9375 ns. Figures of the top's layout are release 2.3's
+(runs R129 and R131), those of the partition release 2.1's, whose
+partition release 2.3 keeps byte for byte (runs R112 to R117), and
+release 2.0's otherwise, marked by their runs.
 Figures are marked with the run that gave them, and Section 8 lists
 those that are estimates. Figures of analyses that were not repeated are
 marked as an earlier release's. The clock insertion at the stream port
@@ -67,8 +68,7 @@ File                        Written by                                   Content
 ``<level>_shift.sdc``       ``write_sdc`` in                             shift-mode constraints, values resolved
                             ``scripts/handoff_sdc.tcl``
 ``<level>_spares.csv``      ``scripts/check_spares.py`` from the final   spare cells: instance, cell, place (lower
-                            DEF, once the spare check passes             left, um), orientation and cluster, and
-                                                                         at the top whether ECO 2 used the cell
+                            DEF, once the spare check passes             left, um), orientation and cluster
 ==========================  ===========================================  ============================================
 
 The spare lists serve a later fix in the metal layers alone
@@ -78,9 +78,7 @@ function within 30 um of one. A fix picks its cells from the list by
 place and cluster, and its edit list is applied by the flow's metal-only
 ECO step. The spares are outside the scan chains, their flip-flops are
 sinks of the level's clock tree, and their inputs are tied and their
-outputs open in the hand-off netlists, but for the nine cells of
-clusters 00 and 22 that ECO 2 connected, which the top's list marks. A
-change of the partition in
+outputs open in the hand-off netlists. A change of the partition in
 metal alone keeps its pins and outline, as the rehearsal's sign-off
 compared them (runs R115 and R116), so the top takes its new views and
 GDS without a change of its own floorplan.
@@ -271,7 +269,7 @@ progress. The rules, and the outcome when a clear meets a new error, a
 settings write or a reset, are given in the Ionian-TAE interface, Section
 5.4. No port, pin, clock, timing budget or supply changed.
 
-From release 2.2 bit 3 of ``STATUS`` is the address error (ECO 2). It is
+From release 2.2 bit 3 of ``STATUS`` is the address error. It is
 set by a read or a write that the node executes at an unused address
 (0x06 to 0xFF), stays set through later commands and a core reset, and is
 cleared by a ring reset or by a ring write to ``STATUS`` with a 1 in bit
@@ -284,10 +282,20 @@ software that expects bit 3 at 0 must clear it after a probe of unused
 addresses. The rules and every case are given in the Ionian-TAE
 interface, Section 5.5.
 
-Releases 2.1 and 2.2 return the same ``ID`` (0x7AE1). To tell them apart
-at the ring, write ``0x0000`` to the unused address 0x06, read ``STATUS``
-and write ``0x0008`` to ``STATUS``: bit 3 of the read is 1 on release 2.2
-and 0 on release 2.1, and the last write leaves either engine as it was.
+From release 2.3 a read of ``ROWS`` returns the count one ``ring_clk``
+edge later than before (the fourth edge after the change, or the fifth
+within a synchronizer's setup window), and never a mix of the counts
+before and after a core reset. A row completed less than two ``ring_clk``
+periods before a core reset can be skipped, so that reads go from the
+count before it to 0. ``STATUS`` bits 0 to 2 keep their timing, and a read
+across a change of several of them returns each bit old or new on its
+own. The rules are given in the Ionian-TAE interface, Sections 5.2 and 7.
+
+Releases 2.1 to 2.3 return the same ``ID`` (0x7AE1). To tell release 2.1
+apart at the ring, write ``0x0000`` to the unused address 0x06, read
+``STATUS`` and write ``0x0008`` to ``STATUS``: bit 3 of the read is 1 from
+release 2.2 on and 0 on release 2.1, and the last write leaves either
+engine as it was. No register read tells release 2.3 from release 2.2.
 
 Both streams must restart with a row header after ``rst_n`` rises, and
 the ring master must send idle words for three ``ring_clk`` cycles after
@@ -447,6 +455,21 @@ abstract differences (Section 6)        run R97, the SRAM's typical view
 9 Releases
 ==========
 
+Release 2.3 repairs the crossing of ``ROWS`` (specification, Section 3.5)
+and lays the top out anew from an RTL that holds the address error bit.
+For chip integration the change is the later read of ``ROWS`` (Section
+4), the top's netlist, DEF, GDS, SPEF and Liberty, which change in every
+figure that the layout sets, and the scan description, whose top chains
+hold 1,531 and 1,532 stages (Ionian-TAE scan chains and stagger
+description, Section 2). The ports, pin edges, pin order, outline,
+supplies, bump grid, budgets and the partition's views are release
+2.1's, the partition's byte for byte (``make handoff-partition-check``).
+The pin placer places each run of eight pins within its own stretch of
+edge, and in the new layout 140 of the 870 pins stand up to 3.34 um from
+their places in release 2.1's top, so the chip's routes to the top must
+be taken from the new LEF. Release 2.3's views are built by ``make
+signoff`` and ``make handoff`` in a clean checkout of its commit.
+
 Release 2.2 is release 2.1 with ECO 2 on the top (specification, Section
 8). For chip integration the change is bit 3 of ``STATUS`` (Section 4),
 the top's netlist, DEF, GDS, SPEF and Liberty, which change by 24 nets
@@ -536,48 +559,44 @@ clock of their stages, the distance between the centres of the two stage
 cells in the final layout (Manhattan), and the setup slack from the
 first stage's clock pin through its output to the second stage's data
 pin at SS in function mode with the final parasitics, which is the time
-left for resolution (``make synchronizers`` on release 2.1's final
-layouts).
+left for resolution (``make synchronizers`` on release 2.3's final
+layouts, R129).
 
 =============================================  ============  =============  ==========
 Instance                                       Clock         Distance (um)  Slack (ps)
 =============================================  ============  =============  ==========
-``u_clock_reset.u_core_reset_sync``            ``clk``       54.6           742.6
-``u_clock_reset.u_ring_reset_sync``            ``ring_clk``  1.6            9,840.6
-``u_reg_node.g_rows_sync[0].u_rows_sync``      ``ring_clk``  6.4            9,850.8
-``u_reg_node.g_rows_sync[1].u_rows_sync``      ``ring_clk``  9.1            9,842.6
-``u_reg_node.g_rows_sync[2].u_rows_sync``      ``ring_clk``  15.3           9,836.1
-``u_reg_node.g_rows_sync[3].u_rows_sync``      ``ring_clk``  13.2           9,834.3
-``u_reg_node.g_rows_sync[4].u_rows_sync``      ``ring_clk``  2.0            9,851.0
-``u_reg_node.g_rows_sync[5].u_rows_sync``      ``ring_clk``  8.2            9,844.4
-``u_reg_node.g_rows_sync[6].u_rows_sync``      ``ring_clk``  5.1            9,845.8
-``u_reg_node.g_rows_sync[7].u_rows_sync``      ``ring_clk``  3.3            9,857.3
-``u_reg_node.g_rows_sync[8].u_rows_sync``      ``ring_clk``  6.1            9,852.0
-``u_reg_node.g_rows_sync[9].u_rows_sync``      ``ring_clk``  7.9            9,845.2
-``u_reg_node.g_rows_sync[10].u_rows_sync``     ``ring_clk``  4.6            9,855.2
-``u_reg_node.g_rows_sync[11].u_rows_sync``     ``ring_clk``  13.1           9,835.7
-``u_reg_node.g_rows_sync[12].u_rows_sync``     ``ring_clk``  4.7            9,849.7
-``u_reg_node.g_rows_sync[13].u_rows_sync``     ``ring_clk``  3.3            9,863.8
-``u_reg_node.g_rows_sync[14].u_rows_sync``     ``ring_clk``  5.0            9,853.6
-``u_reg_node.g_rows_sync[15].u_rows_sync``     ``ring_clk``  6.1            9,848.9
-``u_reg_node.g_status_sync[0].u_status_sync``  ``ring_clk``  1.2            9,866.0
-``u_reg_node.g_status_sync[1].u_status_sync``  ``ring_clk``  20.4           9,828.4
-``u_reg_node.g_status_sync[2].u_status_sync``  ``ring_clk``  13.2           9,838.8
-``u_reg_node.u_acknowledge_sync``              ``clk``       1.6            804.3
-``u_reg_node.u_changed_sync``                  ``clk``       15.6           766.8
-``u_reg_node.u_request_sync``                  ``ring_clk``  1.6            9,851.5
+``u_clock_reset.u_core_reset_sync``            ``clk``       3.0            739.6
+``u_clock_reset.u_ring_reset_sync``            ``ring_clk``  0.7            9,842.0
+``u_reg_node.g_rows_sync[0].u_rows_sync``      ``ring_clk``  4.3            9,856.2
+``u_reg_node.g_rows_sync[1].u_rows_sync``      ``ring_clk``  5.9            9,832.0
+``u_reg_node.g_rows_sync[2].u_rows_sync``      ``ring_clk``  4.3            9,849.6
+``u_reg_node.g_rows_sync[3].u_rows_sync``      ``ring_clk``  4.1            9,859.9
+``u_reg_node.g_rows_sync[4].u_rows_sync``      ``ring_clk``  6.3            9,850.8
+``u_reg_node.g_rows_sync[5].u_rows_sync``      ``ring_clk``  6.5            9,853.4
+``u_reg_node.g_rows_sync[6].u_rows_sync``      ``ring_clk``  12.3           9,837.6
+``u_reg_node.g_rows_sync[7].u_rows_sync``      ``ring_clk``  3.9            9,862.5
+``u_reg_node.g_rows_sync[8].u_rows_sync``      ``ring_clk``  4.9            9,855.5
+``u_reg_node.g_rows_sync[9].u_rows_sync``      ``ring_clk``  4.0            9,851.7
+``u_reg_node.g_rows_sync[10].u_rows_sync``     ``ring_clk``  4.7            9,848.5
+``u_reg_node.g_rows_sync[11].u_rows_sync``     ``ring_clk``  3.1            9,861.3
+``u_reg_node.g_rows_sync[12].u_rows_sync``     ``ring_clk``  5.3            9,852.8
+``u_reg_node.g_rows_sync[13].u_rows_sync``     ``ring_clk``  7.6            9,846.2
+``u_reg_node.g_rows_sync[14].u_rows_sync``     ``ring_clk``  7.5            9,841.8
+``u_reg_node.g_rows_sync[15].u_rows_sync``     ``ring_clk``  6.7            9,848.7
+``u_reg_node.g_status_sync[0].u_status_sync``  ``ring_clk``  21.7           9,822.8
+``u_reg_node.g_status_sync[1].u_status_sync``  ``ring_clk``  15.0           9,839.1
+``u_reg_node.g_status_sync[2].u_status_sync``  ``ring_clk``  4.6            9,854.0
+``u_reg_node.u_acknowledge_sync``              ``clk``       1.8            796.2
+``u_reg_node.u_changed_sync``                  ``clk``       1.5            785.1
+``u_reg_node.u_request_sync``                  ``ring_clk``  2.2            9,860.0
 =============================================  ============  =============  ==========
 
-The stages of the core reset synchronizer stand 54.6 um apart, where
-those of every other synchronizer stand at most 20.4 um apart. Its first
-stage reaches the second through an inverter that drives 8.4 fF, and its
-slack is 62 ps less than that of ``u_reg_node.u_acknowledge_sync``,
-whose stages are neighbours on the same clock. The next largest
-distance, 20.4 um, is that of ``STATUS`` bit 1 on the 10 ns ring clock,
-with 9,828.4 ps of slack. Both are open points for the next base-layer
-release, which should place the two stages of each synchronizer side by
-side. A release in the metal layers alone keeps every cell in place, so
-it cannot move them.
+The stages of every synchronizer stand at most 21.7 um apart (``STATUS``
+bit 0, on the 10 ns ring clock, with 9,822.8 ps of slack). The core reset
+synchronizer, whose stages stood 54.6 um apart in release 2.1's layout,
+now has them 3.0 um apart. The placer put them so; no constraint holds
+the two stages of a synchronizer side by side, and a later layout should
+add one.
 
 ``make synchronizers`` writes the table to ``build/sync/synchronizers.csv``
 and ``build/sync/synchronizers.txt``. It fails on a missing input, a
@@ -585,6 +604,4 @@ count of synchronizers other than the level's own (24 in the top), a
 first stage without its second, a pair without a timed path, a placement
 line of the DEF that it cannot read, and a DEF whose placement differs
 from the timed database. ``make synchronizers-bad`` runs it on the top
-with a second-stage name that no register has, and it must fail. On
-release 2.2's top the distances are the same and the slacks are within
-0.4 ps of those above (run R122), since ECO 2 moves no cell.
+with a second-stage name that no register has, and it must fail.

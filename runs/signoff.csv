@@ -21,19 +21,19 @@ tae_top,bench_idle_start_ns,250310
 tae_top,bench_peak_end_ns,156724
 tae_top,bench_peak_start_ns,149040
 tae_top,bench_row_cycles,132113
-tae_top,cell_area_um2,3794.4
+tae_top,cell_area_um2,3947.07
 tae_top,core_area_um2,95836.1
 tae_top,die_area_um2,97193.8
 tae_top,excepted_endpoints,168
 tae_top,exceptions,16
-tae_top,hold_slack_ns,0.011017
+tae_top,hold_slack_ns,0.012269
 tae_top,max_delays_ns,12.8125
 tae_top,period_ns,0.9375
-tae_top,power_mw,335.559
-tae_top,setup_slack_ns,0.015348
-tae_top,synth_cells,14791
-tae_top,timed_endpoints,36244
-tae_top,wire_length_um,476653
+tae_top,power_mw,335.587
+tae_top,setup_slack_ns,0.014717
+tae_top,synth_cells,14924
+tae_top,timed_endpoints,36409
+tae_top,wire_length_um,490583
 tae_top_eco2,bench_idle_end_ns,253124
 tae_top_eco2,bench_idle_start_ns,250310
 tae_top_eco2,bench_peak_end_ns,156724

@@ -121,4 +121,10 @@ R122  990a981+  engine    own checks, release 2.2         +15.3     0         +1
 R123  4e83a6d+  tae_top   ECO 2 sign-off, recorded        +15.3     0         +11.0        \-        0    3,794.4     eco2.rst
 R124  3b1cfd2   engine    release 2.2, release bars       +15.3     0         +11.0        \-        0    \-          eco2.rst
 R125  c7c36a0   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          eco2.rst
+R126  749f4e1   tae_top   RTL checks, ROWS hold           \-        \-        \-           \-        \-   \-          release-2.3.rst
+R127  749f4e1   tae_top   sign-off, port skew over        +14.5     0         +12.1        \-        0    3,819.3     release-2.3.rst
+R128  ae2d8fc+  tae_top   port register trials, copy      +14.7     0         +12.3        \-        \-   \-          release-2.3.rst
+R129  1edf8db+  engine    own checks, release 2.3         +15.3     0         +10.1        \-        \-   \-          release-2.3.rst
+R130  1edf8db+  tae_head  sign-off, recorded              +18.5     0         +9.1         \-        0    5,560.7     release-2.3.rst
+R131  1edf8db+  tae_top   sign-off, recorded              +14.7     0         +12.3        \-        0    3,947.1     release-2.3.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
