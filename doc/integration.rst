@@ -467,8 +467,11 @@ supplies, bump grid, budgets and the partition's views are release
 The pin placer places each run of eight pins within its own stretch of
 edge, and in the new layout 140 of the 870 pins stand up to 3.34 um from
 their places in release 2.1's top, so the chip's routes to the top must
-be taken from the new LEF. Release 2.3's views are built by ``make
-signoff`` and ``make handoff`` in a clean checkout of its commit.
+be taken from the new LEF. Release 2.3 is commit 50861fa. Its views are
+built by ``make signoff`` and ``make handoff`` in a clean checkout of that
+commit, which ran in run R132 (48 minutes 3 seconds), rebuilt the layouts
+whose figures this document gives byte for byte, and gave SIGNOFF PASS
+under the release bars on the partition and on the top.
 
 Release 2.2 is release 2.1 with ECO 2 on the top (specification, Section
 8). For chip integration the change is bit 3 of ``STATUS`` (Section 4),

@@ -216,3 +216,34 @@ design review (R-61 to R-65) took the crossing text and RTL. The pins of
 the new top keep their edges and order, and 140 of 870 stand up to 3.34
 um from their places in release 2.1's top, which was rebuilt from commit
 f2d2b14 for the comparison, byte for byte as R119's DEF.
+
+8 Release run (R132)
+====================
+
+Release 2.3 is commit 50861fa. A clean clone of it beside the
+specification's lock, with ``build`` linked to an empty folder and an
+empty ``HOME``, ran::
+
+    env -i PATH=... HOME=... make -j3 -k signoff handoff SIGNOFF_JOBS=8 NUM_CORES=6 SIGNOFF_FLAGS=--release
+
+in 48 minutes 3 seconds. Its results:
+
+======================================  ===================================================
+Item                                    Result
+======================================  ===================================================
+partition, release bars                 SIGNOFF PASS, 29 checks, lock 3 of 3, record 19
+                                        of 19
+top, release bars                       SIGNOFF PASS, 30 checks, lock 3 of 3, levels,
+                                        record 20 of 20
+final DEF and netlist of both levels,   byte for byte those of the build behind R129 to
+top's synthesized netlist               R131 (388e3703b3809553, a96af60dd7eaf7ae,
+                                        ae83ff8f3ea4e9bd, 795c19be1fe5a02a,
+                                        14cfca7247368a61)
+own checks                              14 of 16 steps, failing on clock levels and IR
+                                        drop, the two pending items; the top's proof and
+                                        its new bad input pass, and the gate-level ring
+                                        and core reset runs pass
+hand-off                                29 views, ``SHA256SUMS`` 2faaa5ba628f5cc7; ``make
+                                        handoff-partition-check`` finds all 14 partition
+                                        views equal to R119's, and its bad input fails
+======================================  ===================================================
