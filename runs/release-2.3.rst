@@ -247,3 +247,25 @@ hand-off                                29 views, ``SHA256SUMS`` 2faaa5ba628f5cc
                                         handoff-partition-check`` finds all 14 partition
                                         views equal to R119's, and its bad input fails
 ======================================  ===================================================
+
+9 Continuous integration (R133)
+===============================
+
+A clean clone of commit db7ea75 ran ``.ci/run`` with ``PATH`` and an empty
+``HOME`` alone. It passed 12 of 12 steps in 12 minutes 22 seconds, the
+crossing run of ``ROWS`` and its bad input among them.
+
+10 Not checked
+==============
+
+- The skipped-row case of the interface specification, Section 5.2 (a
+  row completed less than two ``ring_clk`` periods before a core reset),
+  is stated from the review's reasoning and not simulated.
+- The synchronizer model resolves late bits only in the crossing run,
+  and only for ``ROWS`` reset from 5. ``STATUS`` and the settings
+  handshake ran under it in that run, but no check of that run looks at
+  them.
+- The fourteen document corrections were not simulated or traced in the
+  RTL for this release.
+- The growth of the top's cell area by 4% over release 2.2's was not
+  broken down.
