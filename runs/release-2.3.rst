@@ -263,7 +263,7 @@ crossing run of ``ROWS`` and its bad input among them.
   is stated from the review's reasoning and not simulated.
 - The synchronizer model resolves late bits only in the crossing run,
   and only for ``ROWS`` reset from 5. ``STATUS`` and the settings
-  handshake ran under it in that run, but no check of that run looks at
+  handshake ran under it in that run, but no trial of that run is aimed at
   them.
 - The fourteen document corrections were not simulated or traced in the
   RTL for this release.
