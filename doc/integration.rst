@@ -323,7 +323,7 @@ bumps          21 VDD and 21 VSS, 16 um pads
 
 The wider outline of release 2.0 takes a sixth column of bumps (release
 1.2 had 5 columns, 18 VDD and 17 VSS). The static drop is given below
-(run R117, typical corner, at 0.70 V), as the sum of both levels at 1.25
+(run R129, typical corner, at 0.70 V), as the sum of both levels at 1.25
 times the peak power of the workload run at 0.9375 ns, against 3% per
 rail. The partitions' share of the VSS drop, 0.515% at peak, is over the
 specification's split of 0.5% (``signoff/pending``).
@@ -331,16 +331,16 @@ specification's split of 0.5% (``signoff/pending``).
 ==========================  ===========  ===========
 Figure                      Function     Shift
 ==========================  ===========  ===========
-static drop, VDD            2.34%        0.56%
+static drop, VDD            2.27%        0.53%
 static drop, VSS            2.27%        0.29%
 ==========================  ===========  ===========
 
-Sign-off measures 61.19 mW in each partition (run R113) and 335.56 mW in
-the top with its partitions (run R114) at the peak window. These figures
+Sign-off measures 61.19 mW in each partition (run R113) and 335.59 mW in
+the top with its partitions (run R131) at the peak window. These figures
 assume 8.0 mW for each SRAM while it is read or written (7 mW at 937.5
 MHz, scaled by the clock) and 0.3 mW while it is idle, with every SRAM
 idle in shift. A drop map of each level and mode, drawn from the analyses
-of R117, is given in the IR record (Idle power and static IR drop, Drop
+of R129, is given in the IR record (Idle power and static IR drop, Drop
 maps).
 
 6 Timing of the partition abstract
