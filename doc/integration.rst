@@ -188,26 +188,27 @@ The port budgets count from the mean clock arrival at the top's port
 registers, so the chip's tree must deliver ``clk`` to the engine's ``clk``
 pin early by that insertion delay relative to the registers at the other
 end of each stream. The insertion delays at SS in function mode are given
-below (run R117, late arrival after the ``clk`` port). The partitions'
-counts include their 60 spare flip-flops.
+below (run R129, late arrival after the ``clk`` port, on release 2.3's
+final layout). The partitions' counts include their 60 spare flip-flops.
 
 =========================  =====  ========  =========  ========
 Registers                  Count  Min (ps)  Mean (ps)  Max (ps)
 =========================  =====  ========  =========  ========
-stream port registers      1439   419.7     433.8      465.0
-every top register         6036   407.3     427.6      495.4
-``u_head0`` registers      6372   411.2     421.2      433.3
-``u_head1`` registers      6372   472.6     482.7      494.9
-``u_head2`` registers      6372   411.8     421.8      433.9
-``u_head3`` registers      6372   441.7     451.7      463.8
+stream port registers      1439   437.5     451.8      478.8
+every top register         6037   433.0     448.6      504.2
+``u_head0`` registers      6372   431.4     441.4      453.5
+``u_head1`` registers      6372   466.0     476.0      488.1
+``u_head2`` registers      6372   430.2     440.2      452.3
+``u_head3`` registers      6372   430.5     440.6      452.6
 =========================  =====  ========  =========  ========
 
-The chip's tree must therefore match an insertion of 434 ps at SS at the
+The chip's tree must therefore match an insertion of 452 ps at SS at the
 engine's stream port registers. The specification's limit of 250 ps there
 is missed, because the top's tree balances the port registers to the
 partitions. The written function-mode SDC names as the reference of the
 budgets the top register nearest the mean arrival of all the top's
-registers, which lies about 6 ps before the port registers' mean.
+registers. That register (``u_load_ingress.pair_data[960]``) is clocked at
+449.0 ps, about 3 ps before the port registers' mean.
 
 3.3 Port budgets
 ----------------
@@ -448,7 +449,7 @@ Figure                                  Basis
 every slack and timing view             the SRAM has a typical Liberty view only, derated by
                                         10% at every corner
 power and static drop (Section 5)       the specification's SRAM power, not a measured one
-clock insertion (Section 3.2)           run R96, the SRAM's typical view
+clock insertion (Section 3.2)           run R129, the SRAM's typical view
 abstract differences (Section 6)        run R97, the SRAM's typical view
 ======================================  =======================================================
 
@@ -461,8 +462,11 @@ For chip integration the change is the later read of ``ROWS`` (Section
 4), the top's netlist, DEF, GDS, SPEF and Liberty, which change in every
 figure that the layout sets, and the scan description, whose top chains
 hold 1,531 and 1,532 stages (Ionian-TAE scan chains and stagger
-description, Section 2). The ports, pin edges, pin order, outline,
-supplies, bump grid, budgets and the partition's views are release
+description, Section 2). The new tree clocks the stream port registers
+later, at 437.5 to 478.8 ps at SS against 420 to 465 ps in releases 2.1
+and 2.2, so the insertion that the chip's tree must match there is 452
+ps instead of 434 ps (Section 3.2). The ports, pin edges, pin order,
+outline, supplies, bump grid, budgets and the partition's views are release
 2.1's, the partition's byte for byte (``make handoff-partition-check``).
 The pin placer places each run of eight pins within its own stretch of
 edge, and in the new layout 140 of the 870 pins stand up to 3.34 um from

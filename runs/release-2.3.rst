@@ -255,7 +255,39 @@ A clean clone of commit db7ea75 ran ``.ci/run`` with ``PATH`` and an empty
 ``HOME`` alone. It passed 12 of 12 steps in 12 minutes 22 seconds, the
 crossing run of ``ROWS`` and its bad input among them.
 
-10 Not checked
+10 Reads for the documents (R134)
+=================================
+
+After the release, the documents still gave release 2.1's clock
+insertion at the stream port registers (R117), release 2.1's static drop
+and the top's peak power of R114, and described the top proof's bad input
+as the RTL without the ``ROWS`` hold. The figures of release 2.3 were read
+again from the build behind R129 to R131, whose layouts equal release
+2.3's byte for byte (R132), and written into the README, the integration
+notes (Sections 3.2, 5, 8 and 9) and ``signoff/pending``. No layout,
+sign-off or simulation ran for this.
+
+=========================================  ==========================================
+Read                                       Result
+=========================================  ==========================================
+clock levels, function at SS (R129)        stream port registers 437.5 / 451.8 /
+                                           478.8 ps, 14 to 18 ps later than R117's
+                                           419.7 / 433.8 / 465.0 ps
+reference register of the written SDC,     ``u_load_ingress.pair_data[960]`` at
+flat session at SS                         449.0 ps late, 2.8 ps before the port
+                                           registers' mean
+IR drop at 1.25 times peak (R129)          function 2.27% VDD, 2.27% VSS; shift
+                                           0.53% VDD, 0.29% VSS
+top peak power, sign-off report (R131)     335.59 mW
+drop maps redrawn from R129's analyses     all four equal the committed pictures
+                                           byte for byte
+=========================================  ==========================================
+
+The later insertion is listed as a larger miss. Bringing the port
+registers back to release 2.1's figures needs a new clock tree and so a
+new top layout, sign-off and hand-off, which were not attempted.
+
+11 Not checked
 ==============
 
 - The skipped-row case of the interface specification, Section 5.2 (a

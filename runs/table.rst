@@ -129,4 +129,5 @@ R130  1edf8db+  tae_head  sign-off, recorded              +18.5     0         +9
 R131  1edf8db+  tae_top   sign-off, recorded              +14.7     0         +12.3        \-        0    3,947.1     release-2.3.rst
 R132  50861fa   engine    release 2.3, release bars       +14.7     0         +12.3        \-        0    \-          release-2.3.rst
 R133  db7ea75   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
+R134  1edf8db+  engine    reads for the documents         \-        \-        \-           \-        \-   \-          release-2.3.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
