@@ -254,6 +254,9 @@ hand-off                                29 views, ``SHA256SUMS`` 2faaa5ba628f5cc
 A clean clone of commit db7ea75 ran ``.ci/run`` with ``PATH`` and an empty
 ``HOME`` alone. It passed 12 of 12 steps in 12 minutes 22 seconds, the
 crossing run of ``ROWS`` and its bad input among them.
+After the document corrections of R134, a clean clone of commit 970e8ab
+ran it the same way (R135) and passed 12 of 12 steps in 12 minutes 1
+second.
 
 10 Reads for the documents (R134)
 =================================

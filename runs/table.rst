@@ -130,4 +130,5 @@ R131  1edf8db+  tae_top   sign-off, recorded              +14.7     0         +1
 R132  50861fa   engine    release 2.3, release bars       +14.7     0         +12.3        \-        0    \-          release-2.3.rst
 R133  db7ea75   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
 R134  1edf8db+  engine    reads for the documents         \-        \-        \-           \-        \-   \-          release-2.3.rst
+R135  970e8ab   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
