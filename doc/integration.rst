@@ -140,19 +140,20 @@ is named without its library, so a file reads at any corner. The top's
 sessions hold the partitions as their views of the same mode.
 
 The checks that ``make handoff`` runs are listed below, with their results
-on release 2.0's final databases (run R96).
+on release 2.3's final databases in its release run (run R132), whose
+partition is release 2.1's.
 
 =======================  ==============================================  ===================================
 Check                    Condition                                       Result
 =======================  ==============================================  ===================================
-GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 380,328 shapes and 499,237
+GDS merge                ``tae_top`` places ``tae_head`` four times,     pass, 381,770 shapes and 499,608
                          and that cell equals the partition's own GDS    references in each
                          element for element
 Placed structures        every placed structure is defined and holds     pass, with the SRAM as noted below
                          something
-Written SDC              reads alone in a fresh session, and the worst   pass, all four files
-                         setup and hold slack of the level, its inputs,
-                         its outputs and each clock at SS and FF are
+Written SDC              reads alone in a fresh session, and the worst   pass, all four files, their 100
+                         setup and hold slack of the level, its inputs,  figures equal to the committed
+                         its outputs and each clock at SS and FF are     constraints' within 0.001 ps
                          within 1 ps of the committed constraints
 =======================  ==============================================  ===================================
 

@@ -25,13 +25,13 @@ builds from a spare joins a chain in that fix, and one built from a spare
 ``DFFASRHQNx1`` stays outside the chains like the reset synchronizers.
 
 The groups and their clocks are listed below. The scan flop counts are the
-sums of the chain lengths traced in the final netlists of release 2.0
-(run R96), the same as in release 1.2.
+sums of the chain lengths of release 2.3 that Section 2.2 lists, traced in
+its final netlists (run R129); the partition's netlist is release 2.1's.
 
 ===========  ================  =========  =========  ========  ==========
 Group        Scan clock port   Rise (ns)  Fall (ns)  Chains    Scan flops
 ===========  ================  =========  =========  ========  ==========
-top          ``scan_clk_top``  0          5          0 to 3    6,093
+top          ``scan_clk_top``  0          5          0 to 3    6,126
 ``u_head0``  ``scan_clk_h0``   2          7          4 to 7    6,311
 ``u_head1``  ``scan_clk_h1``   4          9          8 to 11   6,311
 ``u_head2``  ``scan_clk_h2``   6          11         12 to 15  6,311

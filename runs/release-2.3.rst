@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==============================================
-Release 2.3, ROWS crossing (R126 to R133)
+Release 2.3, ROWS crossing (R126 to R136)
 ==============================================
 
 Release 2.3 holds ``ROWS`` in the ring domain until two successive Gray
@@ -258,8 +258,8 @@ After the document corrections of R134, a clean clone of commit 970e8ab
 ran it the same way (R135) and passed 12 of 12 steps in 12 minutes 1
 second.
 
-10 Reads for the documents (R134)
-=================================
+10 Reads for the documents (R134, R136)
+=======================================
 
 After the release, the documents still gave release 2.1's clock
 insertion at the stream port registers (R117), release 2.1's static drop
@@ -290,6 +290,35 @@ The later insertion is listed as a larger miss. Bringing the port
 registers back to release 2.1's figures needs a new clock tree and so a
 new top layout, sign-off and hand-off, which were not attempted.
 
+After these, two passages still gave release 2.0's figures (R96): the
+scan flops of the top group in the scan chains and stagger description,
+Section 1, and the results of the hand-off checks in the integration
+notes, Section 2, whose GDS merge was counted on release 2.0's
+partition, not release 2.1's that release 2.3 places. Both were read
+again from release 2.3's builds (R136) and written in place. No layout,
+sign-off or simulation ran for this.
+
+=========================================  ==========================================
+Read                                       Result
+=========================================  ==========================================
+top chains, ``make scan-shift`` on the     1,531, 1,532, 1,531 and 1,532 stages,
+final netlists (R129)                      6,126 scan flops, 33 more than release
+                                           2.0's 6,093
+the 33 in release 2.3's final top netlist  the hold's 32 flip-flops
+                                           (``rows_gray_previous``,
+                                           ``rows_gray_kept``) and ECO 2's
+                                           ``u_reg_node.address_error``, all 33
+                                           ``SDFHx1`` scan flops
+GDS merge of the release run (R132)        pass, 381,770 shapes and 499,608
+                                           references in each partition element,
+                                           where release 2.0's had 380,328 and
+                                           499,237; no placed structure undefined
+                                           but the SRAM, none empty
+written SDC files of the release run       pass, all four files; their 100 figures
+(R132)                                     equal the committed constraints' within
+                                           0.001 ps
+=========================================  ==========================================
+
 11 Not checked
 ==============
 
@@ -304,3 +333,7 @@ new top layout, sign-off and hand-off, which were not attempted.
   RTL for this release.
 - The growth of the top's cell area by 4% over release 2.2's was not
   broken down.
+- The 33 top scan flops more than release 2.0's were matched to the
+  hold and the address error register by name in release 2.3's netlist;
+  release 2.0's chains were not compared with release 2.3's flop by
+  flop.

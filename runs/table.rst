@@ -131,4 +131,5 @@ R132  50861fa   engine    release 2.3, release bars       +14.7     0         +1
 R133  db7ea75   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
 R134  1edf8db+  engine    reads for the documents         \-        \-        \-           \-        \-   \-          release-2.3.rst
 R135  970e8ab   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
+R136  50861fa   engine    reads for the documents         \-        \-        \-           \-        \-   \-          release-2.3.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
