@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==============================================
-Release 2.3, ROWS crossing (R126 to R136)
+Release 2.3, ROWS crossing (R126 to R137)
 ==============================================
 
 Release 2.3 holds ``ROWS`` in the ring domain until two successive Gray
@@ -256,7 +256,9 @@ A clean clone of commit db7ea75 ran ``.ci/run`` with ``PATH`` and an empty
 crossing run of ``ROWS`` and its bad input among them.
 After the document corrections of R134, a clean clone of commit 970e8ab
 ran it the same way (R135) and passed 12 of 12 steps in 12 minutes 1
-second.
+second. After the corrections of R136, a clean clone of commit 1fc5ad8
+ran it the same way (R137) and passed 12 of 12 steps in 12 minutes 45
+seconds.
 
 10 Reads for the documents (R134, R136)
 =======================================

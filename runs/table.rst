@@ -132,4 +132,5 @@ R133  db7ea75   engine    continuous integration, local   \-        \-        \-
 R134  1edf8db+  engine    reads for the documents         \-        \-        \-           \-        \-   \-          release-2.3.rst
 R135  970e8ab   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
 R136  50861fa   engine    reads for the documents         \-        \-        \-           \-        \-   \-          release-2.3.rst
+R137  1fc5ad8   engine    continuous integration, local   \-        \-        \-           \-        \-   \-          release-2.3.rst
 ====  ========  ========  ==============================  ========  ========  ===========  ========  ===  ==========  ===================
