@@ -248,8 +248,8 @@ hand-off                                29 views, ``SHA256SUMS`` 2faaa5ba628f5cc
                                         views equal to R119's, and its bad input fails
 ======================================  ===================================================
 
-9 Continuous integration (R133)
-===============================
+9 Continuous integration (R133, R135, R137)
+===========================================
 
 A clean clone of commit db7ea75 ran ``.ci/run`` with ``PATH`` and an empty
 ``HOME`` alone. It passed 12 of 12 steps in 12 minutes 22 seconds, the
